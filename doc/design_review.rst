@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them.
+Each row below is a fault that was shown with a failing case, the fix taken into the plan, and the test or run that covers it.
+Rows R2-1 to R2-3 come from a second reading of the plan, which found them by reasoning alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With one response output per slice shared by both ports, the mix of heads random-walks and a response port idles about one cycle in eight (about 1,875 lookups per 1,000 cycles against 2,000).
+     - serious
+     - Two response lanes per slice, kept apart through the column merges and the tree.
+     - Bench run ``test=workload``: throughput figure, and no request-ready drop in the measured window.
+   * - DR-02
+     - Outer calls fill a slice's contexts and queue ahead of a redirected call in the reserved context, so ``rdi_ready`` stays low and every redirect in the engine stops.
+     - serious
+     - An outer call keeps its context until a redirect-queue entry is reserved for it; the central arbiter picks only redirects whose target is ready.
+     - Bench run ``test=redirect``: every slot of several outer maps names one slice, at full rate from both ports, all answered before the watchdog.
+   * - DR-03
+     - With random home slices a slice wants more than its free contexts in about 17% of cycles, its queue fills and a port stalls for all slices.
+     - serious
+     - Capacity counted over ``THREADS - 1`` contexts and the intake depth derived; the workload spreads requests evenly and fails on any ready drop, and a random-slice run reports its own figure.
+     - Bench runs ``test=workload`` and ``test=random_slices``.
+   * - DR-04
+     - ``THREADS`` set by cell count can land at 12 to 14, where a fixed goal of 2,000 cannot be met.
+     - serious
+     - The goal scales as 125 per context, at most 2,000, and is fixed together with ``THREADS``.
+     - Trial-synthesis record in runs/; workload run against that goal.
+   * - DR-05
+     - Slot words that name outer maps in turn (slice 1 descriptor 5 to slice 6 descriptor 9 and back) make a call redirect for ever and fill every context.
+     - serious
+     - A call that arrives on the redirect input and finds anything but an LPM map is answered as a miss.
+     - Bench run ``test=redirect``: outer-to-outer slots in one slice and across two slices, under load.
+   * - DR-06
+     - The fakeram Liberty files give every size about 3.2 mW at 1.125 GHz, and sign-off adds the estimate on top, so SRAM power would be counted about 3.6 times.
+     - serious
+     - The build writes run-time copies of the three Liberty files without power groups, and sign-off reads them.
+     - Slice sign-off power report: each SRAM instance at its estimate.
+   * - DR-07
+     - At about 1.1 W/mm2 and one bump per 5,000 um2 per rail, the top's drop at 1.25 times power is near 2.2%, above the first split of 2.0%.
+     - serious
+     - 16.8 mV for the top and 4.2 mV for the slice; 1.92% and 0.48% at workload power; feed points at the bump pads.
+     - Sign-off ``ir`` at both levels and the hot-spot IR script at 1.25 times power.
+   * - DR-08
+     - A synchronized ``trst_n`` leaves the TAP and the MBIST start unreset while ``tck`` is stopped, so a random start bit runs March C- and overwrites loaded tables.
+     - serious
+     - TAP flops reset asynchronously by ``trst_n``; MBIST start held at 0 in Test-Logic-Reset.
+     - Bench run ``test=tap``: ``trst_n`` low with ``tck`` stopped, tables intact; a TAP access in the first ``tck`` cycle after ``trst_n`` rises.
+   * - DR-09
+     - About 6,600 top flops do not fit in 16 chains of 300.
+     - minor
+     - 24 top chains, ``scan_in[183:0]``; lengths fixed from the first synthesis.
+     - Scan shift simulation through every chain; the CI floorplan check holds chain lengths to 300.
+   * - DR-10
+     - One redirect forwarded a cycle caps outer-map traffic at 1,000 per 1,000 cycles, and a redirect held for a busy target blocks the other seven.
+     - minor
+     - Up to two forwards a cycle, one into each row, among ready targets.
+     - Bench run ``test=redirect``: outer-map calls at full rate, with their throughput printed.
+   * - DR-11
+     - A 28-bit descriptor word cannot hold an outer map's eight slots of 9 bits.
+     - minor
+     - An outer descriptor holds a base and a count; slot s is word base + s.
+     - Bench run ``test=redirect``: 1-slot and 8-slot outer maps and a slot beyond the count.
+   * - DR-12
+     - A core reset clears the packet-bus valid flops, and ``pkt_in``, which cannot refuse a beat, loses the beats sent meanwhile.
+     - minor
+     - The two packet-bus stages have no reset.
+     - Bench run ``test=core_reset``: every beat appears two cycles later through the reset.
+   * - DR-13
+     - A single March C- address count of 0 to 255 aliases addresses 64 to 255 onto the 64-word bank and flags good descriptor banks.
+     - minor
+     - The 64-word collar acts and compares only while address bits 7:6 are 0.
+     - Bench runs ``test=tap`` (good memories, no flag) and ``test=mbist_fault`` (a stuck bit in every bank type, every flag).
+   * - R2-1
+     - A lookup holds result address 20 while its response queue is full; software deletes the prefix, reuses word 20 for another map, and the lookup later returns the other map's value with hit 1. Node blocks and queued redirects have the same hazard, and backpressure has no bound.
+     - serious
+     - A DRAIN register: its write blocks both request ports and is acknowledged once every call accepted before it has been answered. The interface specification requires a DRAIN between unlinking a word and reusing it.
+     - Bench run ``test=tables``: DRAIN with lookups in flight and with response ready held low.
+   * - R2-2
+     - With ``rsp0_ready`` held low, port-0 calls fill the shared contexts and request queue of a slice, a port-1 call to it cannot start, and a cluster that takes port-0 answers only after that port-1 answer hangs.
+     - serious
+     - The interface specification requires each response port to accept responses without waiting for the other. Contexts and queues stay shared, because reserving them per port costs a quarter of the contexts at the throughput goal. Whether the cluster keeps this rule has not been confirmed.
+     - Bench run ``test=tables``: random ``rspN_ready`` on both ports; the rule itself is an integration requirement.
+   * - R2-3
+     - The engine's IR run has no source for SRAM power, since only the slice limits hold it, so the top grid would be checked with about 62% of its current.
+     - serious
+     - The top's IR run takes each slice's power from the slice's own sign-off run, SRAMs included.
+     - Not built yet: the engine's IR run comes with the first full layout pass.

@@ -1,0 +1,260 @@
+Fujara-LPM specification
+========================
+
+Fujara-LPM is the eBPF longest-prefix-match and array-of-maps helper engine of one DPU filter cluster.
+Filter threads send lookups on two request ports, eight walker slices hold the tries in SRAM and walk them with many thread contexts each, and the top routes each call to the slice of its map, forwards calls that an outer map redirects to another slice, and merges the answers onto two response ports.
+The top also carries the table-write register port, the TAP with the MBIST sequencer, and two register stages of the cluster's 512-bit packet bus.
+The process is ASAP7, and ``core_clk`` runs at 1.125 GHz.
+
+What is seen at the pins, the table formats and the reset rules are in the interface specification (doc/interface.rst).
+This note covers the structure, the clocking, the floorplan and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - Walker slice, hardened partition
+     - ``lpm_slice``
+     - 8, ``u_slice0`` to ``u_slice7``
+     - 24,000 each
+     - 6 each
+   * - Engine top
+     - ``lpm_engine``
+     - 1
+     - 17,000 of its own
+     - none
+
+The slice is hardened once and placed eight times.
+Slices 0 to 3 form the north row from west to east, and slices 4 to 7 the south row.
+Slice instances are named one by one so that scripts and sign-off find them without escaped names.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``lpm_intake``
+     - request and redirect queues, context allocation
+   * - ``lpm_thread``
+     - ``THREADS`` contexts, each behind its own clock gate
+   * - ``lpm_bank_arb``
+     - per bank and cycle, one grant among the contexts in round-robin order, plus the table-access slot
+   * - ``lpm_node_step``
+     - one per node bank; decodes a stride-4 tree-bitmap node
+   * - ``lpm_desc``
+     - descriptor read, LPM root or outer slot
+   * - ``lpm_result``
+     - result-bank read, a response queue for each port, the redirect output queue
+   * - ``lpm_table_port``
+     - table writes and reads from the register port
+   * - ``lpm_bist_collar``
+     - BIST muxes, read comparison and sticky fail flag, inside each SRAM wrapper
+
+One trie level takes five cycles when no other context wants the same bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - the context's request meets the bank arbiter; the granted address reaches the macro
+   * - 2
+     - SRAM read; the node word is registered beside its bank
+   * - 3
+     - internal bitmap match and external bitmap test for the key's 4-bit chunk
+   * - 4
+     - popcounts, child and result addresses
+   * - 5
+     - the context is updated and raises its next request
+
+Throughput
+^^^^^^^^^^
+
+The engine must take two requests a cycle, so each slice carries one 32-bit lookup every 4 cycles under an even spread.
+A 32-bit lookup makes one descriptor read, eight node reads and one result read, and lasts about 45 cycles from allocation to response.
+One context is kept for redirected calls, so ``THREADS - 1`` contexts carry requests.
+By Little's law a slice at 0.25 lookups a cycle holds about 0.25 x 45 = 11.3 calls, and about 12.5 once bank conflicts add a cycle every other level.
+At 16 contexts the 15 free ones leave a margin of about 2.5 contexts, and the node banks run at half load (eight reads over four banks every four cycles).
+
+The throughput goal is 125 lookups per 1,000 cycles for each context, and at most 2,000, the two request ports' ceiling.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``lpm_req_xbar``
+     - per request port, one input register stage; per slice, a round-robin choice between the two ports with one skid entry for each
+   * - ``lpm_redirect``
+     - per column, the two slices' redirect outputs; a central arbiter forwards up to two redirects a cycle, one into each row, among redirects whose target slice is ready
+   * - ``lpm_rsp_merge``
+     - per column and per port, the two slices' response lanes; a tree for each port toward the centre
+   * - ``lpm_tbl_fanout``
+     - per slice, the register stage of the table and MBIST signals at the slice edge
+   * - ``lpm_cfg_port``
+     - register port on ``cfg_clk``; request and acknowledge cross by synchronizers with address and data held stable
+   * - ``lpm_drain``
+     - counts calls in flight for the DRAIN register
+   * - ``lpm_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS and the MBIST registers
+   * - ``lpm_mbist_seq``
+     - March C- on all 48 SRAMs in parallel at ``core_clk``
+   * - ``lpm_pkt_bus``
+     - the packet bus, exactly two register stages
+
+Three rules keep the redirect path free of deadlock.
+
+- A call that arrives on the redirect input and finds anything but an LPM map is answered as a miss, and is never redirected again.
+- Each slice keeps one context that only a redirected call may take, and raises ``rdi_ready`` only while a context is free for it.
+- An outer call keeps its context until an entry of the redirect output queue is reserved for it, so result reads and responses never wait behind a redirect.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Drives
+   * - ``core_clk``
+     - 1.125 GHz
+     - 888.8 ps
+     - slices, crossbar, merge, redirect, packet bus, MBIST sequencer, core side of the register port
+   * - ``cfg_clk``
+     - 250 MHz
+     - 4,000 ps
+     - register port front end
+   * - ``tck``
+     - 50 MHz
+     - 20,000 ps
+     - TAP controller and its registers
+
+The three clocks are asynchronous.
+We use 888.8 ps rather than 889 ps so that the constraint is never easier than 1.125 GHz.
+Every crossing goes through ``lpm_sync`` or is data held stable behind a synchronized request, and is bounded in the SDC by a maximum delay of one destination period.
+
+``core_rst_n`` and ``cfg_rst_n`` pass through ``lpm_reset_sync`` in their own domain and act synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The slices get the synchronized core reset and register it once more at their edge.
+``trst_n`` resets the TAP controller's flops asynchronously, which are not scanned and may use the kit's asynchronous-reset flop.
+The minimum core reset of 16 cycles covers the two synchronizer stages, the slice edge register and the redirect and merge pipelines with a margin of more than a factor of two.
+
+There are two modes.
+``func`` is the functional mode, in which MBIST also runs.
+``shift`` is scan shift, with ``scan_en`` and ``test_mode`` at 1 and ``core_clk`` and ``cfg_clk`` at 4,000 ps.
+
+Clock gates, synchronizers and reset synchronizers stand behind the wrappers ``lpm_clock_gate`` (the kit's ICG cell, test enable tied to ``scan_en``), ``lpm_sync`` and ``lpm_reset_sync``.
+
+Timing budgets
+--------------
+
+All budgets are at SS, 0.63 V, 100 C, with 5% OCV on cells and nets, 10% on the SRAMs, whose Liberty is typical only, 30 ps setup and 8 ps hold uncertainty.
+Hold is also checked at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - request and response ports
+     - ``core_clk``
+     - 360 ps
+     - 360 ps
+   * - packet bus
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+   * - register port
+     - ``cfg_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+Every port delay counts from the mean clock arrival at the registers.
+
+The insertion delay of ``core_clk`` is at most 595 ps from the pin to every register of the engine, so that it balances with the filter cores.
+We split it as 250 ps inside the slice and 330 ps from the ``core_clk`` pin to the slice clock pins, which leaves 15 ps of margin, and the top's own registers are balanced to the slices' registers.
+Skew is at most 100 ps within each domain over the whole engine.
+
+SLVT cells are at most 25% of the cells at each level.
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+The slice outline is a rectangle of aspect 1.6, standing.
+From the first estimate of 3,050 um2 of cells and 3,248 um2 of SRAM (4 x 16.72 x 42.0 + 8.36 x 42.0 + 14.63 x 6.0) at 53% utilization, the core is 11,880 um2, about 86 x 138 um.
+Utilization here is cells and macros over the core area as OpenROAD reports it, on the placed design with scan and before the clock tree.
+The outline is fixed from the measured area at RTL freeze.
+
+- Signal pins are on the north edge, which faces the band.
+- The node banks stand in two columns at the south end, two on the west edge mirrored with pins facing east, and two on the east edge with pins facing west.
+- The result and descriptor banks lie at the south edge between the columns, pins facing the logic.
+- The arbiter and the four node-step decoders sit between the columns beside their banks, the contexts above them, and the intake, response and table logic beside the pins.
+- Each bank's pin edge keeps a channel for hold buffers, since fakeram inputs need about 50 ps of hold padding at every corner.
+
+Routing uses M1 to M6.
+The slice grid has M1 and M2 followpins and M5 and M6 straps, with its supply pins on M6, and M5 straps cross the SRAMs to reach their M4 supply pins.
+Straps are denser over the node banks and decoders, where the IR hot spots are, and the arbiter buses keep the tracks between them.
+
+Top
+^^^
+
+The top is a rectangle of about 400 x 360 um.
+The slices stand in two rows of four with 12 um channels.
+The south row is placed as drawn with pins north, and the north row is mirrored about the x axis with pins south, so that every slice faces the central band.
+
+The band is about 75 um tall and spans the die.
+Its height is set by the horizontal tracks at the hub, where about 1,300 signals pass on M4 and M6: the packet bus (514), the requests (192), and the responses, redirects and table data after their column merges.
+M4 has a pitch of 48 nm and M6 of 64 nm, so 1,300 signals take about 36 um of band height at full track use, and 72 um at the 50% that leaves room for vias, power and repair.
+
+The band's logic is arranged by column.
+Column k, under slices k and k+4, holds their skid entries, merges and table fan-out.
+The hub at the centre holds the port registers, the redirect arbiter, the final response merge, the register port, the TAP and the MBIST sequencer.
+The packet bus runs straight along the band, with stage 1 a quarter of the die width from the west edge and stage 2 at three quarters, so that the pin-to-stage, stage-to-stage and stage-to-pin segments get time in proportion to their length.
+
+Request and response pins sit at the north edge centre and reach the hub through the centre channel or on M7 over the north slices.
+Register port, TAP and scan pins sit at the south edge centre.
+Routing uses M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+Bumps on a 50 um pitch cover the die, VDD and VSS alternating in a checkerboard.
+The top grid is an M8 and M9 mesh under the bumps, with M7 straps down to the band's grid and to the slices' M6 supply pins.
+
+The static IR limit is 21 mV per rail (3% of 0.70 V) at 1.25 times the power-virus power, and the drops of the two levels add.
+A first estimate of 155 mW at the workload (1.1 W/mm2), with one bump per 5,000 um2 for each rail, puts the top near 2.2% at 1.25 times, so the top gets 16.8 mV (2.4%) and the slice 4.2 mV (0.6%).
+Sign-off measures at the workload's own power, and static drop scales with current, so its limits are 16.8 / 1.25 = 13.4 mV (1.92%) for the top and 4.2 / 1.25 = 3.4 mV (0.48%) for the slice.
+The SRAM power for IR is the specification's estimate, 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice.
+The build writes run-time copies of the three fakeram Liberty files without power groups, because the kit gives every size the same placeholder of about 3.2 mW at 1.125 GHz, and sign-off adds the estimate to what Liberty states.
+
+Test
+----
+
+Every flop is scanned except the TAP controller's.
+Chains hold at most 300 flops, stay in one clock domain and never end on the first stage of a synchronizer.
+We plan 20 chains in each slice and 24 in the top, 184 in all, and fix their lengths from the flop counts of the first synthesis.
+Flops are swapped for scan flops after the floorplan and stitched in placement order after global placement.
+The ASAP7 scan flop has only an inverted output, so each chain inverts at every stage.
+
+MBIST runs March C- on all 48 SRAMs in parallel, started through the TAP.
+The 64-word descriptor collars act and compare only while address bits 7:6 are 0, so that the common address count of 0 to 255 does not alias.
