@@ -236,7 +236,7 @@ The port uses a four-phase handshake on ``cfg_clk``.
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` rises.
 It then lowers ``cfg_req``, and the engine lowers ``cfg_ack``.
 A new request may start once ``cfg_ack`` is low.
-One access takes about 20 ``cfg_clk`` cycles, because the request and the acknowledge each cross between clocks by synchronizers.
+One access takes 6 to 10 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, because the request and the acknowledge each cross between clocks by synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +334,7 @@ The packet-bus stages have no reset and keep moving beats through a core reset.
 
 A register-port access that meets a core reset waits: ``cfg_ack`` stays low until the core side is out of reset, and the access is then done.
 If the core reset comes after the access was done but before ``cfg_ack`` rose, a write may be done twice and a read is done again, which gives the same outcome.
+An acknowledge already on its way through the synchronizers when the core reset starts can still raise ``cfg_ack`` in the first three ``cfg_clk`` cycles of the reset, for an access that was done.
 
 A ``cfg_rst_n`` in the middle of an access clears it on the ``cfg_clk`` side.
 The access is then done once or not at all, and software repeats it.
@@ -408,6 +409,8 @@ Addresses run over 0 to 255 for every bank; the descriptor banks take part only 
 A run lasts about 2,600 ``core_clk`` cycles and leaves every word at 0.
 Fail flag ``6s + b`` belongs to slice s and bank b, where b is 0 to 3 for the node banks, 4 for the result bank and 5 for the descriptor bank.
 A flag is set by any read that differs from the expected word and holds until the next start or core reset.
+A slice that has not reported the end of its comparisons 255 cycles after the last command gets all six of its flags set, so that a broken slice cannot hold lookups and register accesses for ever.
+The fail flags are captured into the TAP without a synchronizer, since they are stable once done is seen; status read in the same Capture-DR as a core reset is undefined.
 Done rises at the end of a run and holds until the next start or core reset; busy is high during a run.
 Lookups and register-port accesses wait while a run is busy.
 Start is held low while the TAP is in Test-Logic-Reset, and a new run needs start to fall and rise again.
@@ -471,7 +474,8 @@ Every slice port is on ``core_clk`` and is registered on both sides of the slice
 The slice registers ``core_rst_n`` once more at its edge.
 
 Request, redirect and response interfaces are valid/ready pairs.
-Because ready is registered on both sides, a slice lowers ``req_ready`` and ``rdi_ready`` while it still has room for the items already on their way, and the top does the same toward the slice.
+A transfer happens on an edge where valid and ready are both high at the pins.
+Both come from flops, and a sender reads the other side's ready pin through a short path beside the slice edge, so nothing is on its way once ready falls.
 A slice raises ``rdi_ready`` only while it has a free context for the call, so the reserved context is never waited for behind other work.
 
 Table access is a command and a reply.
