@@ -1,0 +1,190 @@
+include tools/tools.mk
+
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+THREADS_PNR ?= 4
+THREADS_SYN ?= 4
+BUILD_ROOT ?= build
+SIGNOFF_MODE ?= func
+SIGNOFF_DIR ?= signoff
+export SIGNOFF_MODE
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(PLATFORM_DIR)/lef
+LIB_DIR = build/lib
+
+# The first flavour gives the flip-flops and clock gates.
+FLAVOURS = LVT RVT SLVT
+VT_SUFFIXES = L R SL
+SRAMS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+
+corner_libs = $(foreach flavour,$(FLAVOURS),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
+SRAM_LIBS = $(SRAMS:%=$(LIB_DIR)/%.lib)
+SLOW_LIBS = $(call corner_libs,SS) $(SRAM_LIBS)
+LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(VT_SUFFIXES:%=$(KIT_LEF)/asap7sc7p5t_28_%_1x_220121a.lef) $(SRAMS:%=$(KIT_LEF)/%.lef)
+
+# RTL
+SLICE_RTL ?= rtl/lpm_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+ENGINE_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# FLOW
+# Stage scripts live in flow/BLOCK; FLOW_DIR points elsewhere only to try scripts out.
+# Each stage reads the file before it and writes its own database.
+FLOW_DIR ?= flow
+STAGES = floorplan pdn place cts route finish
+output_floorplan = 2_floorplan.odb
+output_pdn = 3_pdn.odb
+output_place = 4_place.odb
+output_cts = 5_cts.odb
+output_route = 6_route.odb
+output_finish = 7_finish.odb
+input_floorplan = 1_synth.v
+input_pdn = $(output_floorplan)
+input_place = $(output_pdn)
+input_cts = $(output_place)
+input_route = $(output_cts)
+input_finish = $(output_route)
+
+stamp = python3 scripts/stamp.py
+
+.PHONY: all lib synth-slice synth-engine count ci signoff views-slice FORCE
+.PHONY: check-placed-slice check-placed-engine equiv-slice equiv-engine clean-slice clean-engine
+.PHONY: bench-slice bench-engine early-slice early-engine check-floorplan-slice check-floorplan-engine
+all: synth-slice synth-engine
+
+# LIBERTY COPIES
+# The SRAM views lose their power groups, so the planned SRAM power is the whole of it.
+lib: $(SRAM_LIBS)
+
+$(LIB_DIR)/stamps/%.sum: FORCE
+	@$(stamp) $@ $(KIT_LIB)/$*.lib scripts/strip_liberty_power.py
+
+$(LIB_DIR)/%.lib: $(LIB_DIR)/stamps/%.sum
+	python3 scripts/strip_liberty_power.py $(KIT_LIB)/$*.lib $@
+
+# BLOCK RULES
+# $(1) block, $(2) short name, $(3) RTL, $(4) black boxes, $(5) clocks, $(6) resets
+define block_rules
+$(BUILD_ROOT)/$(1)/stamps/synth.sum: FORCE $(SRAM_LIBS)
+	@$$(stamp) $$@ --setting "$$(call synth_command,$(BUILD_ROOT)/$(1)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(6) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
+	  $(3) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS)
+
+$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/stamps/synth.sum
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@rm -rf $$@ $(BUILD_ROOT)/$(1)/synth_stages $(BUILD_ROOT)/$(1)/reports/synth_record.json
+	@echo "synthesis of $(1), log in $(BUILD_ROOT)/$(1)/logs/synth.log"
+	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS_SYN=$(THREADS_SYN) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NEEDED_ARMS=$(SYNTH_NEEDED_ARMS) \
+	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(6)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_LEFS="$$(LEFS)" \
+	  VT_SUFFIXES="$$(VT_SUFFIXES)" PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(call synth_command,$(BUILD_ROOT)/$(1)) > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; }
+	@cp constraints/$(1).sdc $(BUILD_ROOT)/$(1)/1_synth.sdc
+	@python3 scripts/count_cells.py $$@ --top $(1) | tee $(BUILD_ROOT)/$(1)/reports/synth_count.txt
+
+synth-$(2): $(BUILD_ROOT)/$(1)/1_synth.v
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(2),$(stage))))
+
+equiv-$(2): $(BUILD_ROOT)/$(1)/4_place.v
+	@echo "equivalence of $(1), log in $(BUILD_ROOT)/$(1)/logs/equiv.log"
+	@EQ_LIBS="$$(SLOW_LIBS)" EQ_FILES="$(3)" EQ_BLACKBOXES="$(4)" EQ_CLOCKS="$(5)" \
+	  EQ_THREADS=$$(EQUIV_THREADS) EQ_WALL=$$(EQUIV_WALL) \
+	  $$(EQUIV) $(1) $$< $(BUILD_ROOT)/$(1)/synth_stages $(BUILD_ROOT)/$(1)/equiv \
+	  > $(BUILD_ROOT)/$(1)/logs/equiv.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/equiv.log; exit 1; }
+	@tail -1 $(BUILD_ROOT)/$(1)/logs/equiv.log
+
+$(BUILD_ROOT)/$(1)/4_place.v: $(BUILD_ROOT)/$(1)/4_place.odb
+	@STAGE=4_place BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/write_netlist.tcl > $(BUILD_ROOT)/$(1)/logs/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/$(1)/logs/write_netlist.log; exit 1; }
+
+check-placed-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
+	@echo "placed checks of $(1), log in $(BUILD_ROOT)/$(1)/logs/check_placed.log"
+	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_placed.tcl > $(BUILD_ROOT)/$(1)/logs/check_placed.log 2>&1 \
+	  || { grep -h "^CHECK\|^macro\|^supply\|^VDD\|^VSS" $(BUILD_ROOT)/$(1)/logs/check_placed.log; exit 1; }
+	@grep -h "^CHECK" $(BUILD_ROOT)/$(1)/logs/check_placed.log
+
+bench-$(2): $(SRAM_LIBS)
+	signoff run $(SIGNOFF_DIR)/$(1).toml --only lock,design,bench
+
+check-floorplan-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
+	BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/logs/check_floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD_ROOT)/$(1)/logs/check_floorplan.log; exit 1; }
+	@tail -5 $(BUILD_ROOT)/$(1)/logs/check_floorplan.log
+
+clean-$(2):
+	rm -rf $(BUILD_ROOT)/$(1)
+endef
+
+# $(1) block, $(2) short name, $(3) stage
+define stage_rules
+$(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(input_$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
+	@$$(stamp) $$@ --setting "$$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
+	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
+	  $(BUILD_ROOT)/$(1)/$(input_$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
+
+$(BUILD_ROOT)/$(1)/$(output_$(3)): $(BUILD_ROOT)/$(1)/stamps/$(3).sum
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@rm -f $$@
+	@echo "$(3) of $(1), log in $(BUILD_ROOT)/$(1)/logs/$(3).log"
+	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS_PNR=$(THREADS_PNR) SLICE_VIEW_DIR=$$(SLICE_VIEW_DIR) \
+	  $$(PNR) $(FLOW_DIR)/$(1)/$(3).tcl > $(BUILD_ROOT)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(BUILD_ROOT)/$(1)/logs/$(3).log; exit 1; }
+	@test -s $$@ || { echo "$(3) of $(1) wrote no $$@"; exit 1; }
+
+$(3)-$(2): $(BUILD_ROOT)/$(1)/$(output_$(3))
+.PHONY: $(3)-$(2)
+endef
+
+# The top reads the slice through its abstract views, written one corner a session.
+SLICE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_slice/views
+SLICE_VIEWS = $(SLICE_VIEW_DIR)/lpm_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEW_DIR)/lpm_slice_$(corner).lib)
+
+$(eval $(call block_rules,lpm_slice,slice,$(SLICE_RTL),,core_clk,core_rst_n))
+$(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),lpm_slice,core_clk cfg_clk tck,core_rst_n cfg_rst_n trst_n))
+
+$(SLICE_VIEWS) &: $(BUILD_ROOT)/lpm_slice/7_finish.odb flow/abstract.tcl flow/setup.tcl constraints/lpm_slice.sdc
+	@for corner in slow fast typical; do \
+	  echo "views of lpm_slice at $$corner, log in $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log"; \
+	  CORNERS=$$corner SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=lpm_slice BUILD=$(BUILD_ROOT)/lpm_slice THREADS_PNR=$(THREADS_PNR) \
+	    $(PNR) flow/abstract.tcl > $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+views-slice: $(SLICE_VIEWS)
+
+# COUNTS
+count: synth-slice synth-engine
+	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice
+	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_engine/1_synth.v --top lpm_engine
+
+# EARLY SIGN-OFF
+# The slice is judged on its placed DEF, the top on its netlist.
+early-slice: $(BUILD_ROOT)/lpm_slice/4_place.odb
+	signoff run $(SIGNOFF_DIR)/lpm_slice.toml --early $(BUILD_ROOT)/lpm_slice/4_place.def
+
+early-engine: $(BUILD_ROOT)/lpm_engine/1_synth.v
+	signoff run $(SIGNOFF_DIR)/lpm_engine.toml --early $<
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each.
+signoff:
+	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine
+	$(MAKE) finish-slice
+	$(MAKE) views-slice
+	$(MAKE) finish-engine
+	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
+	signoff run $(SIGNOFF_DIR)/lpm_engine.toml

@@ -1,0 +1,155 @@
+# BLOCK AND MODE
+set block $::env(BLOCK)
+set build $::env(BUILD)
+if {$block ni {lpm_slice lpm_engine}} {
+  error "BLOCK is '$block': use lpm_slice or lpm_engine"
+}
+file mkdir $build/logs $build/reports
+
+# The SDC picks its mode from this variable, as sign-off sets it.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
+set sdc_file constraints/$block.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform $::env(PLATFORM_DIR)
+}
+set kit_lib $platform/lib/NLDM
+set kit_lef $platform/lef
+set run_lib build/lib
+
+# Flops and clock buffers come from the first threshold flavour.
+set flavours {LVT RVT SLVT}
+set lef_suffix {LVT L RVT R SLVT SL}
+
+set tech_lef $kit_lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $flavours {
+  lappend cell_lefs $kit_lef/asap7sc7p5t_28_[dict get $lef_suffix $flavour]_1x_220121a.lef
+}
+
+# MACROS
+# The run-time copies carry no power groups, so that sign-off counts the planned SRAM power alone.
+set srams {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
+set macro_lefs {}
+set macro_libs {}
+foreach sram $srams {
+  lappend macro_lefs $kit_lef/$sram.lef
+  lappend macro_libs $run_lib/$sram.lib
+}
+
+# The top reads the hardened slice through its abstract.
+set slice_views build/lpm_slice/views
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set slice_views $::env(SLICE_VIEW_DIR)
+}
+if {$block eq "lpm_engine"} {
+  lappend macro_lefs $slice_views/lpm_slice.lef
+}
+
+# CORNERS
+# Repair sees setup at the slow corner and hold at both.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+set corner_code {slow SS fast FF typical TT}
+
+proc corner_libs {corner} {
+  global flavours kit_lib macro_libs block slice_views corner_code
+  set code [dict get $corner_code $corner]
+  set libs {}
+  foreach flavour $flavours {
+    foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+      lappend libs $kit_lib/asap7sc7p5t_[format $group $flavour $code].lib.gz
+    }
+    lappend libs $kit_lib/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
+  }
+  lappend libs {*}$macro_libs
+  if {$block eq "lpm_engine"} {
+    lappend libs $slice_views/lpm_slice_$corner.lib
+  }
+  return $libs
+}
+
+foreach file [concat $tech_lef $cell_lefs $macro_lefs] {
+  if {![file exists $file]} {
+    error "missing LEF $file"
+  }
+}
+foreach corner $corners {
+  foreach file [corner_libs $corner] {
+    if {![file exists $file]} {
+      error "missing Liberty $file (make lib writes the run-time copies)"
+    }
+  }
+}
+
+# LIBERTY
+suppress_message STA 1212
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_libs [lindex $corners 0]] {
+    read_liberty $file
+  }
+}
+
+# CELLS KEPT OUT
+# DFFHQx4 has no scan twin, and scan and clock-gate cells come only from the netlist or the scan swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# ROUTING LAYERS
+set signal_layers [dict get {lpm_slice M2-M6 lpm_engine M2-M7} $block]
+set clock_layers [dict get {lpm_slice M4-M6 lpm_engine M4-M7} $block]
+
+proc apply_settings {} {
+  global platform dont_use_cells signal_layers clock_layers sdc_file
+  set_dont_use $dont_use_cells
+  source $platform/setRC.tcl
+
+  # The platform leaves M8 and M9 without resistance, which stops the drop analysis of the top grid.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  read_sdc $sdc_file
+}
+
+# LOADING
+# The first stage reads the netlist, every later one the database of the stage before.
+# Layers need tracks, so the floorplan calls apply_settings once it has made them.
+proc load_netlist {netlist} {
+  global tech_lef cell_lefs macro_lefs block
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  read_verilog $netlist
+  link_design $block
+}
+
+proc load_stage {odb} {
+  read_db $odb
+  apply_settings
+}
+
+# Each stage leaves its database and a DEF of it.
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+logs=${BUILD_ROOT:-build}/ci
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+
+# Each step logs apart and adds its verdict and time to the summary.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local verdict=pass
+  echo "CI $name: $*"
+  "$@" > "$logs/$name.log" 2>&1 || verdict=FAIL
+  printf "%-24s %-5s %5d s\n" "$name" "$verdict" $((SECONDS - start)) >> "$summary"
+  [[ $verdict == pass ]]
+}
+
+skipped() {
+  printf "%-24s %-5s %5s   %s\n" "$1" "FAIL" "-" "not run: $2" >> "$summary"
+}
+
+# LIBERTY COPIES
+step lib make lib || true
+
+# BENCHES
+# The benches need no layout, so they run beside the flow.
+step bench-slice make bench-slice &
+bench_slice=$!
+step bench-engine make bench-engine &
+bench_engine=$!
+
+# SLICE TO GLOBAL PLACEMENT
+if step place-slice make place-slice; then
+  step check-placed-slice make check-placed-slice
+  step equiv-slice make equiv-slice
+  step early-slice make early-slice
+  step check-floorplan-slice make check-floorplan-slice
+else
+  for name in check-placed-slice equiv-slice early-slice check-floorplan-slice; do
+    skipped $name "the slice did not reach placement"
+  done
+fi
+
+# TOP ON ITS NETLIST
+if step synth-engine make synth-engine; then
+  step early-engine make early-engine
+else
+  skipped early-engine "the top did not synthesize"
+fi
+
+wait $bench_slice
+wait $bench_engine
+
+echo
+cat "$summary"
+failed=$(grep -c " FAIL " "$summary")
+passed=$(grep -c " pass " "$summary")
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,49 @@
+include = "signoff/lpm_slice.limits.toml"
+design = "designs/lpm_slice.json"
+
+[files]
+synth = "build/lpm_slice/1_synth.v"
+def = "build/lpm_slice/7_finish.def"
+gds = "build/lpm_slice/7_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_slice.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/lib/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/lib/fakeram7_256x32.lib" }
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lib = { typical = "build/lib/fakeram7_64x28.lib" }
+model = ["sim/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
