@@ -1,0 +1,56 @@
+source flow/setup.tcl
+load_stage $build/4_place.odb
+
+set reports $build/reports
+
+# CLOCK TREE
+# Clock wires are priced as M5, where the trunks run, rather than by the
+# platform's figure of 51 ohm/um, which is near M1's. SRAM clock pins are
+# sinks of the register tree like any flop, so the banks and the registers
+# beside them see one balanced clock. The slice's share of the insertion
+# delay is 250 ps, and of the engine's 100 ps of skew well under half.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+
+# Port delays count from the mean clock arrival once the tree stands, so
+# the constraints are read again. Before that they count from the ideal
+# clock, and hold repair would pad every input by the insertion delay.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# The chains shift through SI, whose checks the function mode turns off
+# with scan_en held low. Hold is repaired once more with the shift mode's
+# constraints, and the function mode is read back for the reports.
+set ::SIGNOFF_MODE shift
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_clock.txt
+report_clock_latency >> $reports/cts_clock.txt
+report_worst_slack -max > $reports/cts_timing.txt
+report_worst_slack -min >> $reports/cts_timing.txt
+report_tns >> $reports/cts_timing.txt
+report_checks -path_delay max -group_path_count 3 >> $reports/cts_timing.txt
+report_checks -path_delay min -group_path_count 3 >> $reports/cts_timing.txt
+report_design_area > $reports/cts_area.txt
+
+save_stage 5_cts

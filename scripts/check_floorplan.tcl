@@ -1,0 +1,361 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+if {$block ne "lpm_slice"} {
+  error "the floorplan check covers lpm_slice, not $block"
+}
+set def_file $build/4_place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
+}
+if {![file exists $def_file]} {
+  puts "FLOORPLAN CHECK FAIL: no placed design at $def_file"
+  exit 1
+}
+
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] { read_lef $file }
+read_def $def_file
+
+set db [ord::get_db]
+set chip_block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$chip_block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+# TARGETS
+set utilization_target 53.0
+set utilization_window 1.5
+set aspect_target 1.6
+set aspect_window 0.02
+set halo 0.54
+set top_layer M6
+set supply_pin_layer M6
+set max_chain_length 300
+set edge_tolerance 0.06
+
+set failures 0
+set checks 0
+proc verdict {name ok detail} {
+  incr ::checks
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    incr ::failures
+    puts [format "FAIL  %-22s %s" $name $detail]
+  }
+}
+
+# A check that raises an error counts as failed.
+proc run_check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    verdict $name 0 "could not run: $message"
+  }
+}
+
+set die [$chip_block getDieArea]
+set core [$chip_block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+set macros {}
+set cells {}
+foreach inst [$chip_block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+
+# OUTLINE AND UTILIZATION
+# Cells, taps and macros over the core, as sign-off counts it. Fill and
+# decap are not there before the finish stage.
+run_check utilization {
+  set area 0.0
+  foreach inst [$chip_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set utilization [expr {100.0 * $area / $core_area}]
+  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_window}] \
+    [format "%.2f %% (target %.1f +- %.1f)" $utilization $utilization_target $utilization_window]
+}
+
+run_check outline {
+  set aspect [expr {$die_height / $die_width}]
+  verdict outline [expr {abs($aspect - $aspect_target) <= $aspect_window}] \
+    [format "%.3f x %.3f um, height %.3f times the width" $die_width $die_height $aspect]
+}
+
+# MACROS
+# Node banks in two columns flush with the west and east core edges, pins
+# facing in (MY on the west, R0 on the east). Result bank R0 and descriptor
+# bank MY on the south edge between the columns. No macro is turned by 90
+# or 180 degrees, which would put its pins off the logic.
+run_check macros {
+  set problems {}
+  set counts [dict create fakeram_256x64 0 fakeram7_256x32 0 fakeram7_64x28 0]
+  set middle [expr {($core_left + $core_right) / 2.0}]
+  set west_edge $core_left
+  set east_edge $core_right
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set y0 [um [$box yMin]]
+    if {![dict exists $counts $master]} {
+      lappend problems "$name is an unexpected macro $master"
+      continue
+    }
+    dict incr counts $master
+    switch $master {
+      fakeram_256x64 {
+        if {$x0 + $x1 < 2.0 * $middle} {
+          if {$orient ne "MY"} { lappend problems "$name stands in the west column as $orient, not MY" }
+          if {abs($x0 - $core_left) > $edge_tolerance} { lappend problems "$name is not flush with the west edge" }
+          set west_edge [expr {max($west_edge, $x1)}]
+        } else {
+          if {$orient ne "R0"} { lappend problems "$name stands in the east column as $orient, not R0" }
+          if {abs($x1 - $core_right) > $edge_tolerance} { lappend problems "$name is not flush with the east edge" }
+          set east_edge [expr {min($east_edge, $x0)}]
+        }
+      }
+      fakeram7_256x32 {
+        if {$orient ne "R0"} { lappend problems "$name is $orient, not R0" }
+        if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
+      }
+      fakeram7_64x28 {
+        if {$orient ne "MY"} { lappend problems "$name is $orient, not MY" }
+        if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
+      }
+    }
+  }
+  foreach {master wanted} {fakeram_256x64 4 fakeram7_256x32 1 fakeram7_64x28 1} {
+    if {[dict get $counts $master] != $wanted} {
+      lappend problems "[dict get $counts $master] of $master, not $wanted"
+    }
+  }
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x64"} { continue }
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $west_edge || [um [$box xMax]] > $east_edge} {
+      lappend problems "[$inst getName] is not between the node bank columns"
+    }
+  }
+  verdict macros [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros placed and turned as planned"}]
+}
+
+# KEEP-OUTS
+run_check keep_outs {
+  set intruders {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[um [$box xMin]] - $halo + 0.001}]
+    set y0 [expr {[um [$box yMin]] - $halo + 0.001}]
+    set x1 [expr {[um [$box xMax]] + $halo - 0.001}]
+    set y1 [expr {[um [$box yMax]] + $halo - 0.001}]
+    foreach inst $cells {
+      if {![$inst isPlaced]} { continue }
+      set cell_box [$inst getBBox]
+      if {[um [$cell_box xMax]] > $x0 && [um [$cell_box xMin]] < $x1 &&
+          [um [$cell_box yMax]] > $y0 && [um [$cell_box yMin]] < $y1} {
+        lappend intruders "[$inst getName] in the halo of [$macro getName]"
+      }
+    }
+  }
+  set unplaced 0
+  foreach inst $cells {
+    if {![$inst isPlaced]} { incr unplaced }
+  }
+  verdict keep_outs [expr {[llength $intruders] == 0 && $unplaced == 0}] \
+    "[llength $intruders] cells within $halo um of a macro[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}], $unplaced unplaced"
+}
+
+# PINS
+run_check pin_sides {
+  set wrong {}
+  set signal_pins 0
+  set supply_pins 0
+  set die_top [um [$die yMax]]
+  foreach bterm [$chip_block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set shapes 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr shapes
+        set layer [[$box getTechLayer] getName]
+        if {$supply} {
+          if {$layer ne $supply_pin_layer} { lappend wrong "[$bterm getName] on $layer" }
+        } elseif {abs([um [$box yMax]] - $die_top) > $edge_tolerance} {
+          lappend wrong "[$bterm getName] off the north edge"
+        }
+      }
+    }
+    if {$shapes == 0} { lappend wrong "[$bterm getName] has no pin" }
+    if {$supply} { incr supply_pins } else { incr signal_pins }
+  }
+  verdict pin_sides [expr {[llength $wrong] == 0 && $supply_pins == 2}] \
+    "$signal_pins signal pins on the north edge, $supply_pins supply pins on $supply_pin_layer[expr {[llength $wrong] ? "; [llength $wrong] wrong, first [lindex $wrong 0]" : ""}]"
+}
+
+# ROUTING LAYERS
+# The flow's own settings, and every pin and supply wire of the design.
+run_check routing_layers {
+  set top_number [[$tech findLayer $top_layer] getRoutingLevel]
+  set problems {}
+  foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    set highest [lindex [split $range -] end]
+    if {[[$tech findLayer $highest] getRoutingLevel] > $top_number} {
+      lappend problems "the flow routes $kind nets up to $highest"
+    }
+  }
+  foreach bterm [$chip_block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
+          lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach net [$chip_block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
+          lappend problems "supply wire of [$net getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+  verdict routing_layers [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals $signal_layers, clocks $clock_layers, nothing above $top_layer"}]
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through the SI pins, across
+# buffers and inverters that repair may have put in, to its scan_out port.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} { continue }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match {scan_out\[*\]} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[scan_is_scan_flop $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+run_check scan_chains {
+  set problems {}
+  set lengths {}
+  set on_chain [dict create]
+  set chain_count 0
+  foreach bterm [$chip_block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { incr chain_count }
+  }
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$chip_block findBTerm "scan_in\[$index\]"]
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set end ""
+    while {$net ne "NULL" && $length <= $max_chain_length + 1} {
+      set next [scan_loads $net]
+      set flops [lsearch -all -inline -index 0 $next flop]
+      set ports [lsearch -all -inline -index 0 $next port]
+      if {[llength $flops] + [llength $ports] != 1} {
+        lappend problems "chain $index splits or stops after $length flops"
+        break
+      }
+      if {[llength $ports]} {
+        set end [lindex $ports 0 1]
+        break
+      }
+      set inst [lindex $flops 0 1]
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend problems "chain $index loops at [$inst getName]"
+        break
+      }
+      dict set on_chain [$inst getName] $index
+      incr length
+      set domain [scan_clock_root [$inst findITerm CLK]]
+      if {$domain ni $domains} { lappend domains $domain }
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+    if {$end ne "scan_out\[$index\]"} {
+      lappend problems "chain $index ends at '$end', not scan_out\[$index\]"
+    }
+    if {$length > $max_chain_length} { lappend problems "chain $index holds $length flops" }
+    if {[llength $domains] != 1 || [lindex $domains 0] eq ""} {
+      lappend problems "chain $index has clock domains {$domains}"
+    }
+  }
+
+  # every flop is a scan flop on a chain, with SE on the scan enable
+  set enable_net [[$chip_block findBTerm scan_en] getNet]
+  set plain 0
+  set off_chain 0
+  set bad_enable 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[scan_is_flop $master]} { incr plain }
+    if {![scan_is_scan_flop $master]} { continue }
+    if {![dict exists $on_chain [$inst getName]]} { incr off_chain }
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL"} { incr bad_enable; continue }
+    set source $enable
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $source ne $enable_net} {incr depth} {
+      set driver ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { break }
+      if {[regexp {^INV} [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+      set source [[$driver findITerm A] getNet]
+    }
+    if {$source ne $enable_net || $inverted} { incr bad_enable }
+  }
+  if {$chain_count == 0} { lappend problems "no scan_in ports" }
+  if {$plain} { lappend problems "$plain flops have no scan twin yet" }
+  if {$off_chain} { lappend problems "$off_chain scan flops are on no chain" }
+  if {$bad_enable} { lappend problems "$bad_enable scan flops have SE off scan_en or inverted" }
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  verdict scan_chains [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to $longest flops, each in one clock domain, [dict size $on_chain] flops"}]
+}
+
+# VERDICT
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL: $failures of $checks checks failed on $def_file"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS: $checks checks on $def_file"
+exit 0
