@@ -69,13 +69,14 @@ set_output_delay {*}$tap -max 5000.0 [get_ports tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 
 # SCAN
-# Bits 0 to 159 run through the slices on core_clk. A top chain is on core_clk or cfg_clk, so bits 160 to 183 carry both.
+# Bits 0 to 159 run through the slices on core_clk. A top chain is on core_clk or cfg_clk, so the bits from 160 up carry both.
 set scan_budget [expr {$shift ? 1000.0 : 360.0}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set top_scan_in {}
 set top_scan_out {}
-for {set bit 160} {$bit < 184} {incr bit} {
+set scan_width [llength [get_ports {scan_in[*]}]]
+for {set bit 160} {$bit < $scan_width} {incr bit} {
   lappend top_scan_in scan_in\[$bit\]
   lappend top_scan_out scan_out\[$bit\]
 }

@@ -57,7 +57,7 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
    * - DR-09
      - About 6,600 top flops do not fit in 16 chains of 300.
      - minor
-     - 24 top chains, ``scan_in[183:0]``; lengths fixed from the first synthesis.
+     - Chain count fixed from the first synthesis: 9,798 top flops need 36 top chains, so ``scan_in[195:0]``.
      - Scan shift simulation through every chain; the CI floorplan check holds chain lengths to 300.
    * - DR-10
      - One redirect forwarded a cycle caps outer-map traffic at 1,000 per 1,000 cycles, and a redirect held for a busy target blocks the other seven.

@@ -100,7 +100,7 @@ Descriptor word
      - outer map: descriptor index of slot 0
    * - 9:6
      - count
-     - outer map: number of slots, 0 to 8
+     - outer map: number of slots, 0 to 8; a count above 8 means 8
    * - 8:0
      - target
      - slot: target slice in bits 8 to 6, target descriptor in bits 5 to 0
@@ -434,9 +434,9 @@ Scan
      - in
      - 1 in every test mode; holds the reset synchronizers' outputs inactive and opens the clock gates' test enables to ``scan_en``
    * - ``scan_in``, ``scan_out``
-     - 184 each
+     - 196 each
      - in, out
-     - chain i of slice s on bit ``20s + i``; the top's own 24 chains on bits 160 to 183
+     - chain i of slice s on bit ``20s + i``; the top's own 36 chains on bits 160 to 195
 
 Chains shift on ``core_clk`` or ``cfg_clk`` at 250 MHz, each in one domain, and hold at most 300 flip-flops.
 The TAP controller's flip-flops are not scanned.
@@ -480,7 +480,8 @@ A slice raises ``rdi_ready`` only while it has a free context for the call, so t
 
 Table access is a command and a reply.
 The top raises ``tbl_valid`` for one cycle with ``tbl_we``, ``tbl_addr`` and ``tbl_wdata``.
-The slice does the access in the next free cycle of the bank, and raises ``tbl_done`` for one cycle, with ``tbl_rdata`` on a read, between 3 and 12 cycles later.
+The slice does the access in the next free cycle of the bank, and raises ``tbl_done`` for one cycle, with ``tbl_rdata`` on a read, 4 or 5 cycles later, or once MBIST ends if ``bist_run`` is high.
+A command in the first cycle after the slice's reset ends is lost, so the top sends none until 8 cycles after its own reset ends.
 The top sends at most one command to a slice at a time.
 
 MBIST commands come one a cycle.

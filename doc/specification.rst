@@ -85,9 +85,18 @@ The engine must take two requests a cycle, so each slice carries one 32-bit look
 A 32-bit lookup makes one descriptor read, eight node reads and one result read, and lasts about 45 cycles from allocation to response.
 One context is kept for redirected calls, so ``THREADS - 1`` contexts carry requests.
 By Little's law a slice at 0.25 lookups a cycle holds about 0.25 x 45 = 11.3 calls, and about 12.5 once bank conflicts add a cycle every other level.
-At 16 contexts the 15 free ones leave a margin of about 2.5 contexts, and the node banks run at half load (eight reads over four banks every four cycles).
+The node banks run at half load, eight reads over four banks every four cycles.
 
-The throughput goal is 125 lookups per 1,000 cycles for each context, and at most 2,000, the two request ports' ceiling.
+``THREADS`` is 18.
+The first synthesis gave 17,063 cells at 16 contexts and 18,351 at 18, about 550 cells and 125 flops a context, so 18, the top of the accepted range of 12 to 18, comes nearest the slice estimate of 24,000 cells.
+The 17 contexts that take requests leave a margin of about 4.5 contexts over the 12.5 that the rated load holds.
+The throughput goal is 125 lookups per 1,000 cycles for each context, and at most 2,000, the two request ports' ceiling, so at 18 contexts it is 2,000.
+
+The intake queue holds 8 requests.
+Two entries cover the registered ready and the input register.
+With random home slices about 12 requests reach a slice in the 47 cycles that a call holds its context, with a standard deviation of about 3.2, so the 6 further entries and the 17 contexts hold about three standard deviations above the mean.
+The redirect input queue holds 2 calls, enough for one redirected call a cycle.
+A request may take a context only while the free contexts exceed the redirected calls already accepted by 2, so a redirected call always finds one.
 
 Top
 ---
@@ -252,7 +261,9 @@ Test
 
 Every flop is scanned except the TAP controller's.
 Chains hold at most 300 flops, stay in one clock domain and never end on the first stage of a synchronizer.
-We plan 20 chains in each slice and 24 in the top, 184 in all, and fix their lengths from the flop counts of the first synthesis.
+The first synthesis at ``THREADS`` = 18 gave 4,790 flops in the slice and 9,798 in the top, of which the TAP holds 64.
+The slice takes 20 chains of at most 240 flops.
+The top takes 36 chains, which leaves each about 270 flops and room below 300 for what layout adds, so the scan ports are 196 bits wide, 160 for the slices and 36 for the top.
 Flops are swapped for scan flops after the floorplan and stitched in placement order after global placement.
 The ASAP7 scan flop has only an inverted output, so each chain inverts at every stage.
 

@@ -49,8 +49,8 @@ module lpm_engine (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [183:0] scan_in,
-  output logic [183:0] scan_out
+  input  logic [195:0] scan_in,
+  output logic [195:0] scan_out
 );
 
   // RESETS
@@ -1013,6 +1013,6 @@ module lpm_engine (
 
   // SCAN
   // The top's own chains are stitched in layout.
-  assign scan_out[183:160] = '0;
+  assign scan_out[195:160] = '0;
 
 endmodule
