@@ -1,0 +1,140 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+# The settings need routing tracks, so they are applied once the floorplan
+# has made them.
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] { read_lef $file }
+read_verilog $build/1_synth.v
+link_design $block
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
+
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
+
+proc ports_of {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend names $name; break }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# SLICES
+# Slice instances are found by master and ordered by the index in their name.
+set slice_master [[ord::get_db] findMaster lpm_slice]
+if {$slice_master eq "NULL"} { error "the lpm_slice abstract is not loaded" }
+set slices {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} { continue }
+  if {![regexp {(\d+)$} [$inst getName] -> index]} {
+    error "slice instance [$inst getName] has no index in its name"
+  }
+  lappend slices [list $index [$inst getName]]
+}
+set slices [lmap item [lsort -integer -index 0 $slices] { lindex $item 1 }]
+if {[llength $slices] != 8} { error "expected 8 slice instances, found [llength $slices]" }
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+
+# OUTLINE
+# Two rows of four slices around the central band. Slice origins sit on
+# 0.432 um, a common multiple of the site width and the M5 pitch, so that
+# the slices' M5 pins land on the top's M5 tracks. The channel between
+# slices is the largest that this grid allows up to 12 um.
+set site_width 0.054
+set row_height 0.27
+set slice_grid 0.432
+set margin 1.08
+set side 8.64
+set end 3.24
+set band 75.0
+set max_channel 12.0
+
+set slice_pitch [snap_down [expr {$slice_width + $max_channel}] $slice_grid]
+set channel [expr {$slice_pitch - $slice_width}]
+set west_x [snap_up [expr {$margin + $side}] $slice_grid]
+set core_width [snap_up [expr {$west_x - $margin + 3 * $slice_pitch + $slice_width + $side}] $site_width]
+set south_y [expr {$margin + $end}]
+set north_y [expr {$south_y + [snap_up [expr {$slice_height + $band}] $row_height]}]
+set core_height [snap_up [expr {$north_y + $slice_height + $end - $margin}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set band_bottom [expr {$south_y + $slice_height}]
+set band_top $north_y
+puts [format "Outline: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, band %.3f um (y %.3f to %.3f)" \
+  $die_width $die_height $slice_width $slice_height $channel [expr {$band_top - $band_bottom}] $band_bottom $band_top]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+apply_settings
+
+# The south row stands as drawn with its pins north, and the north row is
+# mirrored about the x axis so that its pins face south into the band.
+set column 0
+foreach name $slices {
+  set x [expr {$west_x + ($column % 4) * $slice_pitch}]
+  if {$column < 4} {
+    place_macro -macro_name $name -location [list $x $north_y] -orientation MX -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $south_y] -orientation R0 -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+  incr column
+}
+
+# KEEP-OUTS AND TAPS
+# No cell stands over a slice. Rows within the halo are cut too, which keeps
+# cells off the slice edges and their pins.
+set halo 0.54
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Request, response and the core clock enter at the north edge centre on
+# M7, which passes over the north slices. The packet bus enters on the west
+# edge and leaves on the east edge across the band's height, on M4 and M6.
+# Register port, TAP and scan pins are at the south edge centre on M7.
+set middle [expr {$die_width / 2.0}]
+set north_span 48.0
+set south_span 64.0
+set north_pins [ports_of {req* rsp* core_clk core_rst_n}]
+set west_pins [ports_of {pkt_in_*}]
+set east_pins [ports_of {pkt_out_*}]
+set south_pins [ports_of {cfg_* tck tms tdi tdo trst_n scan_* test_mode}]
+set band_pins [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
+
+set_io_pin_constraint -pin_names $north_pins \
+  -region [format "top:%.3f-%.3f" [expr {$middle - $north_span}] [expr {$middle + $north_span}]]
+set_io_pin_constraint -pin_names $south_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle - $south_span}] [expr {$middle + $south_span}]]
+set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
+set_io_pin_constraint -pin_names $east_pins -region right:$band_pins
+
+set grouped [expr {[llength $north_pins] + [llength $south_pins] + [llength $west_pins] + [llength $east_pins]}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$grouped != $signal_ports} {
+  error "$grouped of $signal_ports ports are in a pin group"
+}
+place_pins -hor_layers {M4 M6} -ver_layers M7
+
+# SCAN FLOPS
+# The TAP controller's flops are not scanned, since it controls the test.
+set swapped [scan_swap_flops scan_en {u_tap.*}]
+puts "Scan flops swapped: $swapped"
+
+save_stage 2_floorplan

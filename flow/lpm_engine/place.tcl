@@ -1,0 +1,115 @@
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage $build/3_pdn.odb
+
+set reports $build/reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+
+proc dbu {value} { return [expr {int(round($value * $::dbu))}] }
+
+proc cells_matching {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# BAND
+# The band is the gap between the two rows of slices.
+set band_bottom 0.0
+set band_top [expr {double([$die yMax]) / $dbu}]
+set slice_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_slice"} { continue }
+  incr slice_count
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set band_top [expr {min($band_top, double([$box yMin]) / $dbu)}]
+  } else {
+    set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}]
+  }
+}
+
+# PACKET BUS STAGES
+# Stage 1 stands a quarter of the die width from the west edge and stage 2
+# at three quarters, so that the three segments of the bus get time in
+# proportion to their length. Each stage is held to a strip of the band.
+set stage_width 8.0
+set stage_margin 1.0
+foreach {stage pattern fraction} {1 *pkt_bus*stage1_* 0.25 2 *pkt_bus*stage2_* 0.75} {
+  set flops [cells_matching $pattern]
+  if {[llength $flops] != 513} {
+    error "packet bus stage $stage: [llength $flops] cells match $pattern, 513 flops expected"
+  }
+  set centre [expr {$die_width * $fraction}]
+  set region [odb::dbRegion_create $block packet_stage$stage]
+  odb::dbBox_create $region [dbu [expr {$centre - $stage_width / 2.0}]] [dbu [expr {$band_bottom + $stage_margin}]] \
+    [dbu [expr {$centre + $stage_width / 2.0}]] [dbu [expr {$band_top - $stage_margin}]]
+  set group [odb::dbGroup_create $region packet_stage$stage]
+  foreach inst $flops { $group addInst $inst }
+  puts "Packet bus stage $stage: [llength $flops] cells at x = [format %.1f $centre] um"
+}
+
+# GLOBAL PLACEMENT
+# A first pass without timing places the pins again for the cells'
+# positions, and the timing-driven pass then starts from there.
+set density 0.55
+global_placement -skip_io -density $density
+place_pins -hor_layers {M4 M6} -ver_layers M7
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+# The top's own chains take the scan bits above the slices' (bits 160 and
+# up), at most 300 flops each. A chain never ends on a synchronizer's
+# first stage.
+set scan_bits 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} { incr scan_bits }
+}
+set slice_bits 0
+foreach mterm [[[ord::get_db] findMaster lpm_slice] getMTerms] {
+  if {[string match {scan_in\[*\]} [$mterm getName]]} { incr slice_bits }
+}
+set first_chain [expr {$slice_count * $slice_bits}]
+set chain_count [expr {$scan_bits - $first_chain}]
+set chains [scan_stitch_chains $chain_count 300 scan_in scan_out {*sync.stage1*} $first_chain]
+foreach chain $chains {
+  puts "Scan chain: $chain"
+}
+
+# REPAIR
+# scan_en and test_mode are constants under case analysis, and the
+# estimates give such nets no wire, so repair would leave them as they are.
+# Unbuffered, test_mode reached the eight slices with a slew near 900 ps
+# once routed. They are repaired with the case analysis lifted, and the
+# constraints are then read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc $sdc_file
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+save_stage 4_place
+
+# TRIAL ROUTE
+# A global route of the placed design tells whether the band's tracks hold
+# its buses. It is reported here and not kept.
+global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion -verbose
