@@ -47,6 +47,7 @@ output_pdn = 3_pdn.odb
 output_place = 4_place.odb
 output_cts = 5_cts.odb
 output_route = 6_route.odb
+output_eco = 6_eco.odb
 output_finish = 7_finish.odb
 input_floorplan = 1_synth.v
 input_pdn = $(output_floorplan)
@@ -54,6 +55,13 @@ input_place = $(output_pdn)
 input_cts = $(output_place)
 input_route = $(output_cts)
 input_finish = $(output_route)
+input_eco = $(output_route)
+
+# The slice repairs its last misses on the routed database before the fill.
+STAGES_lpm_slice = floorplan pdn place cts route eco finish
+input_finish_lpm_slice = $(output_eco)
+# $(1) block, $(2) stage
+stage_input = $(or $(input_$(2)_$(1)),$(input_$(2)))
 
 stamp = python3 scripts/stamp.py
 
@@ -93,7 +101,7 @@ $(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/stamps/synth.sum
 
 synth-$(2): $(BUILD_ROOT)/$(1)/1_synth.v
 
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(2),$(stage))))
+$(foreach stage,$(or $(STAGES_$(1)),$(STAGES)),$(eval $(call stage_rules,$(1),$(2),$(stage))))
 
 equiv-$(2): $(BUILD_ROOT)/$(1)/4_place.v
 	@echo "equivalence of $(1), log in $(BUILD_ROOT)/$(1)/logs/equiv.log"
@@ -127,10 +135,10 @@ endef
 
 # $(1) block, $(2) short name, $(3) stage
 define stage_rules
-$(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(input_$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
+$(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
 	@$$(stamp) $$@ --setting "$$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
 	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
-	  $(BUILD_ROOT)/$(1)/$(input_$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
+	  $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
 
 $(BUILD_ROOT)/$(1)/$(output_$(3)): $(BUILD_ROOT)/$(1)/stamps/$(3).sum
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
@@ -162,6 +170,25 @@ $(SLICE_VIEWS) &: $(BUILD_ROOT)/lpm_slice/7_finish.odb flow/abstract.tcl flow/se
 
 views-slice: $(SLICE_VIEWS)
 
+# SLICE GDS
+# The kit's cell layouts are merged into the final DEF. The kit has no SRAM
+# layout, so the banks stay empty cells, which sign-off takes as their LEF pins.
+PYTHON_EXE ?= python3
+KIT_GDS = $(VT_SUFFIXES:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD_ROOT)/lpm_slice/stamps/gds.sum: FORCE $(BUILD_ROOT)/lpm_slice/7_finish.odb
+	@$(stamp) $@ scripts/merge_gds.py $(BUILD_ROOT)/lpm_slice/7_finish.def $(LEFS) $(KIT_GDS) $(KLAYOUT_TECH)
+
+$(BUILD_ROOT)/lpm_slice/7_finish.gds: $(BUILD_ROOT)/lpm_slice/stamps/gds.sum
+	@echo "GDS of lpm_slice, log in $(BUILD_ROOT)/lpm_slice/logs/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD_ROOT)/lpm_slice/7_finish.def --top lpm_slice \
+	  --tech $(KLAYOUT_TECH) $(LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --allow-empty 'fakeram.*' \
+	  --out $@ > $(BUILD_ROOT)/lpm_slice/logs/gds.log 2>&1 || { tail -20 $(BUILD_ROOT)/lpm_slice/logs/gds.log; exit 1; }
+
+gds-slice: $(BUILD_ROOT)/lpm_slice/7_finish.gds
+.PHONY: gds-slice
+
 # COUNTS
 count: synth-slice synth-engine
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice
@@ -183,8 +210,9 @@ ci:
 # Every level from a clean checkout to GDS, then the sign-off command on each.
 signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine
-	$(MAKE) finish-slice
+	$(MAKE) gds-slice
 	$(MAKE) views-slice
 	$(MAKE) finish-engine
 	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
+include checks.mk

@@ -47,3 +47,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or clock mux of its own: it registers the top's synchronized reset, and its clock gates take scan_en as test enable, so test_mode of the slice port table has no load inside the slice"

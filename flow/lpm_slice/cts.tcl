@@ -5,10 +5,11 @@ set reports $build/reports
 
 # CLOCK TREE
 # Clock wires are priced as M5, where the trunks run, rather than by the
-# platform's figure of 51 ohm/um, which is near M1's. SRAM clock pins are
-# sinks of the register tree like any flop, so the banks and the registers
-# beside them see one balanced clock. The slice's share of the insertion
-# delay is 250 ps, and of the engine's 100 ps of skew well under half.
+# platform's figure of 51 ohm/um, which is near M1's. SRAM clock pins stay
+# sinks of the register tree, each on a leaf buffer of its own at the
+# registers' depth. Hung on a shared leaf instead, the 25 fF clock pin put
+# the banks 25 to 30 ps after their registers. The slice's share of the
+# insertion delay is 250 ps, and of the engine's 100 ps of skew well under half.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -44,8 +45,11 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_skew > $reports/cts_clock.txt
-report_clock_latency >> $reports/cts_clock.txt
+file delete $reports/cts_clock.txt
+foreach corner $corners {
+  report_clock_skew -corner $corner >> $reports/cts_clock.txt
+  report_clock_latency -corner $corner >> $reports/cts_clock.txt
+}
 report_worst_slack -max > $reports/cts_timing.txt
 report_worst_slack -min >> $reports/cts_timing.txt
 report_tns >> $reports/cts_timing.txt

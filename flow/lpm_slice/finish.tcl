@@ -1,13 +1,15 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/6_route.odb
+load_stage $build/6_eco.odb
 
 set reports $build/reports
 set_propagated_clock [all_clocks]
 
 # FILL
 # Every threshold flavour has its own implant, so each gets its own fillers.
-filler_placement {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Decap cells are left out: their M1 obstructions, placed after routing, can
+# break spacing to the router's M1 stubs.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
@@ -16,11 +18,30 @@ define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_finish.spef
 read_spef $build/7_finish.spef
-report_worst_slack -max > $reports/finish_timing.txt
-report_worst_slack -min >> $reports/finish_timing.txt
+file delete $reports/finish_timing.txt $reports/finish_clock.txt
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    set out [open $reports/finish_timing.txt a]
+    puts $out "mode $mode corner $corner"
+    puts $out "  setup [format %.1f [worst_slack -corner $corner -max]] ps"
+    puts $out "  hold  [format %.1f [worst_slack -corner $corner -min]] ps"
+    close $out
+  }
+}
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_tns >> $reports/finish_timing.txt
 report_checks -path_delay max -group_path_count 3 >> $reports/finish_timing.txt
 report_checks -path_delay min -group_path_count 3 >> $reports/finish_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_electrical.txt
+foreach corner $corners {
+  report_clock_skew -corner $corner >> $reports/finish_clock.txt
+  report_clock_latency -corner $corner >> $reports/finish_clock.txt
+}
 report_design_area > $reports/finish_area.txt
 
 # FINAL VIEWS

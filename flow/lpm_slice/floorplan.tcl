@@ -103,18 +103,26 @@ set bottom [snap_up $core_bottom $track]
 set west_x $core_left
 set east_x [snap_down [expr {$core_right - $node_width}] $site_width]
 
+# The upper bank of a column stands five tracks above the lower one. Abutted,
+# the M4 stub into the upper bank's lowest pin came 0.048 um from the lower
+# bank's obstruction, which the router could not clear.
+set stack_gap [expr {5 * $track}]
+set upper [expr {$bottom + $node_height + $stack_gap}]
 lassign $node_banks bank0 bank1 bank2 bank3
 place_macro -macro_name $bank0 -location [list $west_x $bottom] -orientation MY -exact
-place_macro -macro_name $bank1 -location [list $west_x [expr {$bottom + $node_height}]] -orientation MY -exact
+place_macro -macro_name $bank1 -location [list $west_x $upper] -orientation MY -exact
 place_macro -macro_name $bank2 -location [list $east_x $bottom] -orientation R0 -exact
-place_macro -macro_name $bank3 -location [list $east_x [expr {$bottom + $node_height}]] -orientation R0 -exact
+place_macro -macro_name $bank3 -location [list $east_x $upper] -orientation R0 -exact
 
 # Result and descriptor banks stand back to back in the middle of the south
 # edge, the result bank's pins facing west and the descriptor bank's east.
+# They keep a gap of a few tracks, since snapping both to the site grid left
+# their obstructions 0.01 um apart, a spacing fault on M1 to M4.
+set pair_gap 0.2
 set gap_left [expr {$west_x + $node_width}]
-set pair_width [expr {$result_width + $descriptor_width}]
+set pair_width [expr {$result_width + $pair_gap + $descriptor_width}]
 set pair_x [snap_down [expr {($gap_left + $east_x - $pair_width) / 2.0}] $site_width]
-set descriptor_x [snap_up [expr {$pair_x + $result_width}] $site_width]
+set descriptor_x [snap_up [expr {$pair_x + $result_width + $pair_gap}] $site_width]
 place_macro -macro_name [lindex $result_banks 0] -location [list $pair_x $bottom] -orientation R0 -exact
 place_macro -macro_name [lindex $descriptor_banks 0] -location [list $descriptor_x $bottom] -orientation MY -exact
 

@@ -43,6 +43,11 @@ puts $chain_report "chain clock flops"
 foreach chain $chains { puts $chain_report [join $chain " "] }
 close $chain_report
 
+# PORT BUFFERS
+# Each switching port drives or is driven by a buffer of its own, so the
+# top sees one pin load and one driver whatever the logic behind it.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

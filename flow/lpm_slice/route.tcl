@@ -10,10 +10,17 @@ global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+# Extracted hold slack comes out 2 to 3 ps under the global route's. The
+# ECO stage keeps the reserve that the top needs.
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 50
+tee -file $reports/route_global.txt {global_route -congestion_iterations 50 -verbose}
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/route_timing.txt
+report_worst_slack -min >> $reports/route_timing.txt
+report_tns >> $reports/route_timing.txt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
