@@ -1,0 +1,138 @@
+# PROJECT CHECKS
+# Sign-off checks that the sign-off command does not make. Each one fails
+# when an input, a tool or a report line is missing.
+CHECK_DIR ?= $(BUILD_ROOT)/checks
+SIM_TIMEOUT ?= 1800
+export SIM SIM_TIMEOUT
+
+SLICE_NETLIST ?= $(BUILD_ROOT)/lpm_slice/7_finish.v
+ENGINE_NETLIST ?= $(BUILD_ROOT)/lpm_engine/7_finish.v
+SLICE_SPEF ?= $(BUILD_ROOT)/lpm_slice/7_finish.spef
+ENGINE_SPEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.spef
+SLICE_CHAIN_REPORT ?= $(BUILD_ROOT)/lpm_slice/reports/scan_chains.txt
+ENGINE_CHAIN_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/lpm_engine/reports/scan_chains.txt) $(BUILD_ROOT)/lpm_engine/logs/place.log)
+
+.PHONY: checks check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
+.PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots
+
+checks: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
+  check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots
+
+# CELL MODELS
+CELL_MODELS = $(CHECK_DIR)/cells/cells.f
+SRAM_MODELS = $(SRAMS:%=sim/%.v)
+export CELL_MODELS SRAM_MODELS
+
+$(CELL_MODELS): scripts/sim_cell_models.py
+	@python3 -B scripts/sim_cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECK_DIR)/cells
+
+# SCAN SHIFT
+# The slice's chains on its own netlist, then all 196 chains through the
+# engine's pins, with the slices as their netlists inside the top.
+check-scan-slice: $(CELL_MODELS)
+	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_slice lpm_slice "$(SLICE_NETLIST)" \
+	  "lpm_slice=$(SLICE_CHAIN_REPORT)"
+
+check-scan-engine: $(CELL_MODELS)
+	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_engine lpm_engine "$(ENGINE_NETLIST) $(SLICE_NETLIST)" \
+	  "lpm_slice=$(SLICE_CHAIN_REPORT) lpm_engine=$(ENGINE_CHAIN_REPORT)"
+
+# RESET FROM AN UNKNOWN STATE
+# The engine's RTL, then the synthesized netlists of both levels, each
+# from unknown flops and memories.
+RESET_NETLISTS ?= $(BUILD_ROOT)/lpm_engine/1_synth.v $(BUILD_ROOT)/lpm_slice/1_synth.v
+
+check-reset-x: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(ENGINE_RTL) tests/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(RESET_NETLISTS) tests/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
+	@status=0; \
+	echo "reset from unknown state, RTL"; \
+	scripts/sim_check.sh $(CHECK_DIR)/reset_x/rtl.log "RESET X PASS" $(CHECK_DIR)/reset_x/rtl.f reset_x_tb || status=1; \
+	echo "reset from unknown state, netlists $(RESET_NETLISTS)"; \
+	scripts/sim_check.sh $(CHECK_DIR)/reset_x/netlist.log "RESET X PASS" $(CHECK_DIR)/reset_x/netlist.f reset_x_tb \
+	  -nospecify || status=1; \
+	exit $$status
+
+# MBIST ON THE NETLISTS
+# Good memories, then a stuck bit in every node bank, every result bank
+# and every descriptor bank (the memory models' fault mask).
+MBIST_FAULTS = 0 1 2 4
+
+check-mbist-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/mbist
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(ENGINE_NETLIST) $(SLICE_NETLIST) tests/mbist_netlist_tb.sv \
+	  > $(CHECK_DIR)/mbist/netlist.f
+	@for file in $(ENGINE_NETLIST) $(SLICE_NETLIST); do \
+	  [ -s $$file ] || { echo "MBIST FAIL: missing input $$file"; exit 1; }; \
+	done
+	@status=0; \
+	for fault in $(MBIST_FAULTS); do \
+	  echo "MBIST through the TAP, stuck-bit mask $$fault"; \
+	  scripts/sim_check.sh $(CHECK_DIR)/mbist/stuck_$$fault.log "MBIST PASS" $(CHECK_DIR)/mbist/netlist.f \
+	    mbist_netlist_tb -nospecify +sram_stuck=$$fault $(MBIST_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+# FLAT TIMING AND CLOCK TREE
+# The top's netlist with every slice copy's netlist and parasitics, timed
+# in the layout tool. FLAT_TOP = lpm_slice times the slice alone.
+FLAT_TOP ?= lpm_engine
+flat_inputs = FLAT_TOP=$(FLAT_TOP) BUILD=$(CHECK_DIR)/flat SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+  ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF)
+
+check-flat-timing: $(SRAM_LIBS)
+	@mkdir -p $(CHECK_DIR)/flat
+	@echo "flat timing of $(FLAT_TOP), log in $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log"
+	@$(flat_inputs) CHECK_REPORT=$(CHECK_DIR)/flat/paths_$(FLAT_TOP).txt timeout 1800 \
+	  $(PNR) scripts/check_flat_timing.tcl > $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^FLAT" $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log; \
+	  grep -q "^FLAT TIMING PASS" $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log && [ $$status -eq 0 ] \
+	  || { [ $$status -eq 124 ] && echo "FLAT TIMING FAIL: timed out"; echo "log in $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log"; exit 1; }
+
+# Skew and insertion delay at the slow corner, where the limits stand.
+check-clock-engine: $(SRAM_LIBS)
+	@mkdir -p $(CHECK_DIR)/flat
+	@echo "clock tree of $(FLAT_TOP), log in $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log"
+	@$(flat_inputs) CORNERS=slow timeout 1800 \
+	  $(PNR) scripts/check_clock_tree.tcl > $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^FLAT|^CLOCK" $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log; \
+	  grep -q "^CLOCK TREE PASS" $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log && [ $$status -eq 0 ] \
+	  || { [ $$status -eq 124 ] && echo "CLOCK TREE FAIL: timed out"; echo "log in $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log"; exit 1; }
+
+# CELL MIX AND FLOORPLAN
+check-slvt:
+	@python3 -B scripts/check_slvt.py --netlist lpm_slice=$(SLICE_NETLIST) --netlist lpm_engine=$(ENGINE_NETLIST)
+
+# The floorplan check holds the slice's utilization. Its figure is taken
+# from a run on the placed design, whatever its other checks say.
+UTILIZATION_DEF ?= $(BUILD_ROOT)/lpm_slice/4_place.def
+
+check-utilization:
+	@mkdir -p $(CHECK_DIR)/utilization
+	@BLOCK=lpm_slice BUILD=$(CHECK_DIR)/utilization CHECK_DEF=$(UTILIZATION_DEF) timeout 600 \
+	  $(PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/utilization/check_floorplan.log 2>&1; \
+	  line=$$(grep -E "^(PASS|FAIL) +utilization " $(CHECK_DIR)/utilization/check_floorplan.log); \
+	  if [ -z "$$line" ]; then \
+	    tail -3 $(CHECK_DIR)/utilization/check_floorplan.log; \
+	    echo "UTILIZATION FAIL: no utilization figure, log in $(CHECK_DIR)/utilization/check_floorplan.log"; exit 1; \
+	  fi; \
+	  echo "$$line on $(UTILIZATION_DEF)"; \
+	  case "$$line" in PASS*) echo "UTILIZATION PASS";; *) echo "UTILIZATION FAIL"; exit 1;; esac
+
+CHANNELS_DEF ?= $(BUILD_ROOT)/lpm_engine/4_place.def
+
+check-channels:
+	@python3 -B scripts/check_channels.py --def $(CHANNELS_DEF) --lef $(SLICE_VIEW_DIR)/lpm_slice.lef
+
+# IR DROP AT THE HOT SPOTS
+# Sign-off's static drop files of both levels, added at each slice copy.
+SLICE_IR_DIR ?= $(BUILD_ROOT)/signoff/lpm_slice/ir
+ENGINE_IR_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine/ir
+SLICE_DEF ?= $(BUILD_ROOT)/lpm_slice/7_finish.def
+ENGINE_DEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.def
+
+check-ir-hotspots:
+	@python3 -B scripts/check_ir_hotspots.py --slice-ir $(SLICE_IR_DIR) --slice-def $(SLICE_DEF) \
+	  --sram-lef $(KIT_LEF)/fakeram_256x64.lef --top-ir $(ENGINE_IR_DIR) --top-def $(ENGINE_DEF) \
+	  --slice-lef $(SLICE_VIEW_DIR)/lpm_slice.lef
