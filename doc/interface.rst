@@ -106,7 +106,7 @@ Descriptor word
      - slot: target slice in bits 8 to 6, target descriptor in bits 5 to 0
    * - 25:10
      - reserved
-     - written 0, ignored
+     - written 0, ignored; bit 9 of a slot word too
 
 Slot s of an outer map is the descriptor word at ``(base + s) mod 64`` of the same slice.
 Slot tables and map roots share the 64 descriptor words.
@@ -236,7 +236,8 @@ The port uses a four-phase handshake on ``cfg_clk``.
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` rises.
 It then lowers ``cfg_req``, and the engine lowers ``cfg_ack``.
 A new request may start once ``cfg_ack`` is low.
-One access takes 6 to 10 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, because the request and the acknowledge each cross between clocks by synchronizers.
+A table access raises ``cfg_ack`` at the 6th to 10th ``cfg_clk`` edge after the edge that raised ``cfg_req``, because the request and the acknowledge each cross between clocks by synchronizers.
+An access with address bit 15 set, other than a DRAIN write, is answered on the ``cfg_clk`` side at the 4th edge.
 
 .. list-table::
    :header-rows: 1

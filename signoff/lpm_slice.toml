@@ -52,3 +52,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer or clock mux of its own: it registers the top's synchronized reset, and its clock gates take scan_en as test enable, so test_mode of the slice port table has no load inside the slice"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
