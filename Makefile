@@ -57,9 +57,11 @@ input_route = $(output_cts)
 input_finish = $(output_route)
 input_eco = $(output_route)
 
-# The slice repairs its last misses on the routed database before the fill.
+# Both levels repair their last misses on the routed database before the fill.
 STAGES_lpm_slice = floorplan pdn place cts route eco finish
 input_finish_lpm_slice = $(output_eco)
+STAGES_lpm_engine = floorplan pdn place cts route eco finish
+input_finish_lpm_engine = $(output_eco)
 # $(1) block, $(2) stage
 stage_input = $(or $(input_$(2)_$(1)),$(input_$(2)))
 
@@ -122,7 +124,7 @@ check-placed-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
 	@grep -h "^CHECK" $(BUILD_ROOT)/$(1)/logs/check_placed.log
 
 bench-$(2): $(SRAM_LIBS)
-	signoff run $(SIGNOFF_DIR)/$(1).toml --only lock,design,bench
+	signoff run $(SIGNOFF_DIR)/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/$(1).bench
 
 check-floorplan-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
 	BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/logs/check_floorplan.log 2>&1 \
@@ -189,6 +191,50 @@ $(BUILD_ROOT)/lpm_slice/7_finish.gds: $(BUILD_ROOT)/lpm_slice/stamps/gds.sum
 gds-slice: $(BUILD_ROOT)/lpm_slice/7_finish.gds
 .PHONY: gds-slice
 
+# ENGINE GDS
+# The slices' own GDS fills each lpm_slice cell, and the SRAMs inside it stay
+# black boxes as in the slice.
+ENGINE_GDS_INPUTS = $(BUILD_ROOT)/lpm_engine/7_finish.def $(LEFS) $(SLICE_VIEW_DIR)/lpm_slice.lef $(KIT_GDS) $(KLAYOUT_TECH) \
+  $(BUILD_ROOT)/lpm_slice/7_finish.gds
+
+$(BUILD_ROOT)/lpm_engine/stamps/gds.sum: FORCE $(BUILD_ROOT)/lpm_engine/7_finish.odb $(BUILD_ROOT)/lpm_slice/7_finish.gds
+	@$(stamp) $@ scripts/merge_gds.py $(ENGINE_GDS_INPUTS)
+
+$(BUILD_ROOT)/lpm_engine/7_finish.gds: $(BUILD_ROOT)/lpm_engine/stamps/gds.sum
+	@echo "GDS of lpm_engine, log in $(BUILD_ROOT)/lpm_engine/logs/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD_ROOT)/lpm_engine/7_finish.def --top lpm_engine \
+	  --tech $(KLAYOUT_TECH) $(LEFS:%=--lef %) --lef $(SLICE_VIEW_DIR)/lpm_slice.lef $(KIT_GDS:%=--gds %) \
+	  --block-gds $(BUILD_ROOT)/lpm_slice/7_finish.gds --allow-empty 'fakeram.*' \
+	  --out $@ > $(BUILD_ROOT)/lpm_engine/logs/gds.log 2>&1 || { tail -20 $(BUILD_ROOT)/lpm_engine/logs/gds.log; exit 1; }
+
+gds-engine: $(BUILD_ROOT)/lpm_engine/7_finish.gds
+.PHONY: gds-engine
+
+# PICTURE
+# The router draws no picture, so the open viewer draws the routed top.
+picture-engine: $(BUILD_ROOT)/lpm_engine/7_finish.odb
+	QT_QPA_PLATFORM=offscreen BLOCK=lpm_engine BUILD=$(BUILD_ROOT)/lpm_engine CORNERS=typical \
+	  openroad -exit -no_init -threads $(THREADS_PNR) flow/lpm_engine/picture.tcl > $(BUILD_ROOT)/lpm_engine/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/lpm_engine/logs/picture.log; exit 1; }
+.PHONY: picture-engine
+
+# BUMP FEED POINTS
+# Sign-off must read its configuration before anything is built, so it takes
+# the feed points that the power grid stage writes from a committed copy.
+# sources-engine refreshes the copy, and check-sources-engine fails while the
+# two differ.
+ENGINE_SOURCES = $(SIGNOFF_DIR)/lpm_engine.sources.toml
+ENGINE_SOURCES_NOTE = \# Copied from $(BUILD_ROOT)/lpm_engine/power_sources.toml by make sources-engine
+
+sources-engine: $(BUILD_ROOT)/lpm_engine/3_pdn.odb
+	{ echo "$(ENGINE_SOURCES_NOTE)"; cat $(BUILD_ROOT)/lpm_engine/power_sources.toml; } > $(ENGINE_SOURCES)
+
+check-sources-engine: $(BUILD_ROOT)/lpm_engine/3_pdn.odb
+	@{ echo "$(ENGINE_SOURCES_NOTE)"; cat $(BUILD_ROOT)/lpm_engine/power_sources.toml; } | cmp -s - $(ENGINE_SOURCES) \
+	  || { echo "$(ENGINE_SOURCES) differs from the grid's bumps: run make sources-engine"; exit 1; }
+	@echo "$(ENGINE_SOURCES) matches the grid's bumps"
+.PHONY: sources-engine check-sources-engine
+
 # COUNTS
 count: synth-slice synth-engine
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice
@@ -212,7 +258,8 @@ signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine
 	$(MAKE) gds-slice
 	$(MAKE) views-slice
-	$(MAKE) finish-engine
+	$(MAKE) gds-engine
+	$(MAKE) check-sources-engine
 	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
 include checks.mk
