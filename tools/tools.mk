@@ -11,7 +11,9 @@ PNR = $(PNR_TOOL) -exit -no_init -threads $(THREADS_PNR)
 
 # SIMULATION
 SIM_TOOL = poppy
-SIM = $(SIM_TOOL) sim
+SIM = tools/simulate.sh
+SIM_THREADS ?= 4
+export SIM_THREADS
 
 # EQUIVALENCE
 # tools/eqcheck.sh BLOCK NETLIST STAGES WORK writes the reference and the job, then proves the netlist.
