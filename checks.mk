@@ -51,7 +51,7 @@ check-reset-x: $(CELL_MODELS)
 	scripts/sim_check.sh $(CHECK_DIR)/reset_x/rtl.log "RESET X PASS" $(CHECK_DIR)/reset_x/rtl.f reset_x_tb || status=1; \
 	echo "reset from unknown state, netlists $(RESET_NETLISTS)"; \
 	scripts/sim_check.sh $(CHECK_DIR)/reset_x/netlist.log "RESET X PASS" $(CHECK_DIR)/reset_x/netlist.f reset_x_tb \
-	  -nospecify || status=1; \
+	  --gates || status=1; \
 	exit $$status
 
 # MBIST ON THE NETLISTS
@@ -70,7 +70,7 @@ check-mbist-netlist: $(CELL_MODELS)
 	for fault in $(MBIST_FAULTS); do \
 	  echo "MBIST through the TAP, stuck-bit mask $$fault"; \
 	  scripts/sim_check.sh $(CHECK_DIR)/mbist/stuck_$$fault.log "MBIST PASS" $(CHECK_DIR)/mbist/netlist.f \
-	    mbist_netlist_tb -nospecify +sram_stuck=$$fault $(MBIST_ARGS) || status=1; \
+	    mbist_netlist_tb --gates +sram_stuck=$$fault $(MBIST_ARGS) || status=1; \
 	done; \
 	exit $$status
 

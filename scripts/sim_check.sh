@@ -20,7 +20,7 @@ done < "$file_list"
 [ $missing -eq 0 ] || exit 1
 
 # The run passes only with exit status 0 and a line that starts with the pass text.
-timeout "$SIM_TIMEOUT" $SIM -f "$file_list" --top "$top" --seed 1 "$@" > "$log" 2>&1
+timeout "$SIM_TIMEOUT" $SIM "$file_list" "$top" "$@" > "$log" 2>&1
 status=$?
 grep -E "^ERROR" "$log" | head -10
 if [ $status -eq 124 ]; then

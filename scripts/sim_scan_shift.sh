@@ -28,14 +28,14 @@ fi
 # SIMULATION
 chains=$(wc -l < "$work/chains.txt")
 define=""
-if [ "$top" = lpm_engine ]; then define="-DSCAN_ENGINE=$chains"; fi
+if [ "$top" = lpm_engine ]; then define="--define SCAN_ENGINE=$chains"; fi
 {
   echo "-f $CELL_MODELS"
   for file in $SRAM_MODELS; do echo "$file"; done
   for file in $netlists; do echo "$file"; done
   echo "tests/scan_shift_tb.sv"
 } > "$work/files.f"
-timeout "$SIM_TIMEOUT" $SIM -f "$work/files.f" -nospecify $define --top scan_shift_tb --seed 1 \
+timeout "$SIM_TIMEOUT" $SIM "$work/files.f" scan_shift_tb --gates $define \
   +chains="$work/chains.txt" > "$work/sim.log" 2>&1
 sim_status=$?
 grep -E "^(ERROR|chain|SCAN SHIFT)" "$work/sim.log" | head -30
