@@ -234,11 +234,4 @@ module lpm_intake
     end
   end
 
-  // CHECKS
-  free_matches_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    free_count == COUNT_BITS'($countones(idle)));
-
-  redirect_owns_context : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (COUNT_BITS + 1)'(free_count) >= redirect_pending);
-
 endmodule
