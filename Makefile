@@ -210,6 +210,25 @@ $(BUILD_ROOT)/lpm_engine/7_finish.gds: $(BUILD_ROOT)/lpm_engine/stamps/gds.sum
 gds-engine: $(BUILD_ROOT)/lpm_engine/7_finish.gds
 .PHONY: gds-engine
 
+# ENGINE VIEWS
+# The top's own abstract and timing views for hand-off, written as the
+# slice's are.
+ENGINE_VIEW_DIR = $(BUILD_ROOT)/lpm_engine/views
+
+$(BUILD_ROOT)/lpm_engine/stamps/views.sum: FORCE $(BUILD_ROOT)/lpm_engine/7_finish.odb
+	@$(stamp) $@ flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(BUILD_ROOT)/lpm_engine/7_finish.odb
+
+$(ENGINE_VIEW_DIR)/lpm_engine.lef: $(BUILD_ROOT)/lpm_engine/stamps/views.sum
+	@for corner in slow fast typical; do \
+	  echo "views of lpm_engine at $$corner, log in $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log"; \
+	  CORNERS=$$corner VIEW_DIR=$(ENGINE_VIEW_DIR) BLOCK=lpm_engine BUILD=$(BUILD_ROOT)/lpm_engine THREADS_PNR=$(THREADS_PNR) \
+	    $(PNR) flow/abstract.tcl > $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+views-engine: $(ENGINE_VIEW_DIR)/lpm_engine.lef
+.PHONY: views-engine
+
 # PICTURE
 # The router draws no picture, so the open viewer draws the routed top.
 picture-engine: $(BUILD_ROOT)/lpm_engine/7_finish.odb
@@ -254,6 +273,14 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each.
+# The top must count each slice copy with the power of the slice's own run.
+ENGINE_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine
+SLICE_SIGNOFF_REPORT ?= $(BUILD_ROOT)/signoff/lpm_slice/report.json
+
+check-level-power:
+	python3 -B scripts/check_level_power.py $(ENGINE_SIGNOFF_DIR) --block lpm_slice --block-report $(SLICE_SIGNOFF_REPORT)
+.PHONY: check-level-power
+
 signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine
 	$(MAKE) gds-slice
@@ -262,4 +289,5 @@ signoff:
 	$(MAKE) check-sources-engine
 	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
+	$(MAKE) check-level-power
 include checks.mk

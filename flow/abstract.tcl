@@ -2,20 +2,23 @@ source flow/setup.tcl
 
 # One corner a session, since with several corners loaded every view takes
 # the slow clock-to-output, which hides hold misses at the top.
-if {$block ne "lpm_slice"} { error "the abstract is written for lpm_slice, not $block" }
 if {[llength $corners] != 1} { error "write one corner a session (CORNERS=slow, fast or typical), not '$corners'" }
 set corner [lindex $corners 0]
 
 set source_stage 7_finish
 if {[info exists ::env(ABSTRACT_SOURCE)]} { set source_stage $::env(ABSTRACT_SOURCE) }
 set routed [expr {$source_stage in {6_route 7_finish}}]
-file mkdir $slice_views
+
+# The slice's views feed the top. The top's own are its hand-off views.
+set view_dir [dict get [list lpm_slice $slice_views lpm_engine $build/views] $block]
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+file mkdir $view_dir
 
 # CONSTRAINTS
 # The views come from the slice's own SDC less its set_driving_cell lines,
 # because the model would count the input driver into every arc, the clock
 # pin's too.
-set views_sdc $slice_views/lpm_slice_$corner.sdc
+set views_sdc $view_dir/${block}_$corner.sdc
 set input [open $sdc_file]
 set output [open $views_sdc w]
 set dropped 0
@@ -38,15 +41,17 @@ set_propagated_clock [all_clocks]
 
 if {$routed} {
   define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $view_dir/${block}_$corner.spef
+  read_spef $view_dir/${block}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
 # VIEWS
-write_timing_model -library_name lpm_slice_$corner $slice_views/lpm_slice_$corner.lib
+write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib
 
 # The LEF is the same at every corner and is written with the slow one.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $slice_views/lpm_slice.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
 }

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/6_route.odb
+load_stage $build/6_eco.odb
 
 set reports $build/reports
 set_propagated_clock [all_clocks]
@@ -15,7 +15,14 @@ check_placement
 # The slices are timed by their models, so these figures leave out paths
 # inside them.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_finish.spef
+read_spef $build/7_finish.spef
+
+# Port delays count from the mean clock arrival, which moves with the
+# extracted clock wires, so the constraints are read again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/finish_timing.txt
 report_worst_slack -min >> $reports/finish_timing.txt
 report_tns >> $reports/finish_timing.txt
@@ -31,4 +38,3 @@ report_design_area > $reports/finish_area.txt
 # viewer in a later step.
 save_stage 7_finish
 write_verilog $build/7_finish.v
-write_spef $build/7_finish.spef

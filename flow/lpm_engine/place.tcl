@@ -82,6 +82,11 @@ foreach chain $chains {
   puts "Scan chain: $chain"
 }
 
+# PORT BUFFERS
+# Each switching port drives or is driven by a buffer of its own, as in the
+# slice. Repair alone had left four request inputs wired straight to logic.
+buffer_ports
+
 # REPAIR
 # scan_en and test_mode are constants under case analysis, and the
 # estimates give such nets no wire, so repair would leave them as they are.

@@ -1,0 +1,106 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/6_route.odb
+
+set reports $build/reports
+set chip [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc read_mode {mode} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+proc extract {name} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# Worst setup in function mode, worst hold of both modes at both corners,
+# and the count of slew, load and fanout misses.
+proc misses {} {
+  set found [dict create]
+  read_mode func
+  dict set found setup_ps [worst_slack -max]
+  dict set found hold_func_ps [worst_slack -min]
+  dict set found electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  read_mode shift
+  dict set found hold_shift_ps [worst_slack -min]
+  read_mode func
+  return $found
+}
+
+proc report_misses {file found} {
+  set out [open $file a]
+  dict for {key value} $found { puts $out [format "%-14s %.1f" $key $value] }
+  close $out
+}
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract 6_eco_in
+file delete $reports/eco.txt
+set before [misses]
+report_misses $reports/eco.txt $before
+
+# Sign-off's extraction reads hold about 1 ps worse than this one, and the
+# detailed routes of the packet bus inputs come out shorter than their
+# global routes. Hold under 7 ps at either corner or mode is repaired to 7 ps.
+set hold_reserve 7.0
+set needed [expr {[dict get $before setup_ps] < 0.0 || [dict get $before hold_func_ps] < $hold_reserve
+  || [dict get $before hold_shift_ps] < $hold_reserve}]
+
+# REPAIR ON THE ROUTED DATABASE
+# Only timing is repaired here. repair_design on extracted wires buffers the
+# nets that run over the slices against crosstalk, as at global route.
+# The slices are FIRM and stay where the floorplan put them. Cells that
+# repair adds, resizes or moves lose their wires and are routed again.
+if {$needed} {
+  set placed [dict create]
+  foreach inst [$chip getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  read_mode func
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $hold_reserve
+
+  # The shift mode has hold checks of its own, at the scan ports and on the
+  # chains, so hold is repaired in it too.
+  read_mode shift
+  repair_timing -hold -hold_margin $hold_reserve
+  read_mode func
+  detailed_placement
+  check_placement
+
+  set touched [dict create]
+  foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
+
+  extract 6_eco_out
+  set after [misses]
+  set out [open $reports/eco.txt a]
+  puts $out "after the repair, [dict size $touched] nets routed again"
+  close $out
+  report_misses $reports/eco.txt $after
+}
+
+save_stage 6_eco
