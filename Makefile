@@ -290,4 +290,28 @@ signoff:
 	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) check-level-power
+	$(MAKE) -k checks
+	$(MAKE) views
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty of each corner, netlist, parasitics and SDC of both
+# levels, gathered under one folder.
+HANDOFF_DIR = $(BUILD_ROOT)/views
+
+views: gds-slice views-slice gds-engine views-engine
+	@mkdir -p $(HANDOFF_DIR)
+	@for block in lpm_slice lpm_engine; do \
+	  for file in $(BUILD_ROOT)/$$block/7_finish.gds $(BUILD_ROOT)/$$block/7_finish.v $(BUILD_ROOT)/$$block/7_finish.spef \
+	      $(BUILD_ROOT)/$$block/views/$$block.lef $(BUILD_ROOT)/$$block/views/$${block}_slow.lib \
+	      $(BUILD_ROOT)/$$block/views/$${block}_typical.lib $(BUILD_ROOT)/$$block/views/$${block}_fast.lib; do \
+	    test -s $$file || { echo "hand-off view missing: $$file"; exit 1; }; \
+	  done; \
+	  cp $(BUILD_ROOT)/$$block/views/$$block.lef $(BUILD_ROOT)/$$block/views/$${block}_*.lib $(HANDOFF_DIR)/; \
+	  cp $(BUILD_ROOT)/$$block/7_finish.gds $(HANDOFF_DIR)/$$block.gds; \
+	  cp $(BUILD_ROOT)/$$block/7_finish.v $(HANDOFF_DIR)/$$block.v; \
+	  cp $(BUILD_ROOT)/$$block/7_finish.spef $(HANDOFF_DIR)/$$block.spef; \
+	  cp constraints/$$block.sdc $(HANDOFF_DIR)/$$block.sdc; \
+	done
+	@ls $(HANDOFF_DIR)
+.PHONY: views
 include checks.mk
