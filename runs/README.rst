@@ -1,0 +1,131 @@
+Runs
+====
+
+One row for each run that decided something.
+Setup and hold are the worst slacks at SS and FF respectively; a dash is a figure that the run did not give.
+Overflow is global-route overflow in gcell edges after the router's own iterations; DRC counts router or deck violations that sign-off judges.
+Each record named in the last column has the failing lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis, ``THREADS`` 12 to 18
+     - slice, top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,063 and 30,276 cells
+     - trial_synthesis.rst
+   * - first placement, ``THREADS`` 16
+     - slice
+     - placement
+     - +62.5
+     - 0
+     - -
+     - 0
+     - -
+     - 53.1%
+     - trial_synthesis.rst
+   * - placement, ``THREADS`` 18 (b166b18)
+     - slice
+     - placement
+     - +44.0
+     - 0
+     - -
+     - 0
+     - -
+     - 6,527 um2, 53.3%
+     - this table
+   * - first detailed route
+     - slice
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 6 (macro spacing)
+     - -
+     - lpm_slice-route-1.rst
+   * - first clock tree
+     - slice
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lpm_slice-cts-1.rst
+   * - sign-off 1
+     - slice
+     - GDS, sign-off FAIL
+     - +23.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 21,434 cells
+     - lpm_slice-signoff-1.rst
+   * - sign-off 2
+     - slice
+     - GDS, sign-off OPEN
+     - +38.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 21,587 cells
+     - lpm_slice-signoff-2.rst
+   * - sign-off 4, hold ECO (e19399b)
+     - slice
+     - GDS, sign-off OPEN
+     - +38.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 22,307 cells, 55.2%
+     - lpm_slice-eco-1.rst
+   * - first top to finish (e97667c)
+     - top
+     - finish
+     - +50.3 (flow)
+     - 0
+     - +5.1 (flow)
+     - 0
+     - 0
+     - 109,430 um2, 72.7%
+     - lpm_engine-signoff-1.rst
+   * - top sign-off by group
+     - top
+     - GDS, sign-off FAIL
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - lpm_engine-signoff-1.rst
+   * - top whole sign-off 1
+     - top
+     - GDS, sign-off FAIL
+     - +35.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - -
+     - lpm_engine-signoff-2.rst
