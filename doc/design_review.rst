@@ -23,7 +23,7 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
      - Outer calls fill a slice's contexts and queue ahead of a redirected call in the reserved context, so ``rdi_ready`` stays low and every redirect in the engine stops.
      - serious
      - An outer call keeps its context until a redirect-queue entry is reserved for it; the central arbiter picks only redirects whose target is ready.
-     - Bench run ``test=redirect``: every slot of several outer maps names one slice, at full rate from both ports, all answered before the watchdog.
+     - Bench run ``test=maps``: every slot of several outer maps names one slice, at full rate from both ports, all answered before the watchdog.
    * - DR-03
      - With random home slices a slice wants more than its free contexts in about 17% of cycles, its queue fills and a port stalls for all slices.
      - serious
@@ -38,7 +38,7 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
      - Slot words that name outer maps in turn (slice 1 descriptor 5 to slice 6 descriptor 9 and back) make a call redirect for ever and fill every context.
      - serious
      - A call that arrives on the redirect input and finds anything but an LPM map is answered as a miss.
-     - Bench run ``test=redirect``: outer-to-outer slots in one slice and across two slices, under load.
+     - Bench run ``test=maps``: outer-to-outer slots in one slice and across two slices, under load.
    * - DR-06
      - The fakeram Liberty files give every size about 3.2 mW at 1.125 GHz, and sign-off adds the estimate on top, so SRAM power would be counted about 3.6 times.
      - serious
@@ -63,12 +63,12 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
      - One redirect forwarded a cycle caps outer-map traffic at 1,000 per 1,000 cycles, and a redirect held for a busy target blocks the other seven.
      - minor
      - Up to two forwards a cycle, one into each row, among ready targets.
-     - Bench run ``test=redirect``: outer-map calls at full rate, with their throughput printed.
+     - Bench run ``test=maps``: outer-map calls at full rate, with their throughput printed.
    * - DR-11
      - A 28-bit descriptor word cannot hold an outer map's eight slots of 9 bits.
      - minor
      - An outer descriptor holds a base and a count; slot s is word base + s.
-     - Bench run ``test=redirect``: 1-slot and 8-slot outer maps and a slot beyond the count.
+     - Bench run ``test=maps``: 1-slot and 8-slot outer maps and a slot beyond the count.
    * - DR-12
      - A core reset clears the packet-bus valid flops, and ``pkt_in``, which cannot refuse a beat, loses the beats sent meanwhile.
      - minor
@@ -93,4 +93,4 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
      - The engine's IR run has no source for SRAM power, since only the slice limits hold it, so the top grid would be checked with about 62% of its current.
      - serious
      - The top's IR run takes each slice's power from the slice's own sign-off run, SRAMs included.
-     - Not built yet: the engine's IR run comes with the first full layout pass.
+     - ``make check-level-power`` on the top's sign-off run: each slice copy counts with its own run's power (16.1 mW, 7.5 mW of it in SRAMs), and the totals must add up.
