@@ -35,7 +35,9 @@ Causes
 - ``record``: the figures were first recorded from a run by group that left out ``constrained``, which gives ``timed_endpoints``.
   They are now recorded from that check as well.
 
-The first three stand in signoff/pending with their figures.
+Gatesim, power and IR stand in signoff/pending with their figures.
+Once the slice's own run passed on the same GDS and RTL, ``--only levels`` passed at the top, so levels has no row.
+The ``lpm_engine`` rows that ``--record`` wrote to runs/signoff.csv were lost when the slice's record was committed, and the next whole run must write them again.
 
 Figures
 -------
