@@ -119,10 +119,30 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - -
      - lpm_engine-signoff-1.rst
+   * - slice sign-off 5 (068c576, bench with steady-state window)
+     - slice
+     - GDS, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 22,307 cells, 55.2%
+     - this table; figures in runs/signoff.csv
+   * - project checks on both routed levels
+     - both
+     - checks
+     - +33.7 flat
+     - 0
+     - +7.1 flat
+     - -
+     - -
+     - -
+     - own-checks-1.rst
    * - top whole sign-off 1
      - top
      - GDS, sign-off FAIL
-     - +35.5
+     - +23.1
      - 0
      - +6.8
      - 0
