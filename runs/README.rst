@@ -149,3 +149,13 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - -
      - lpm_engine-signoff-2.rst
+   * - top whole sign-off 2 (after 950e0a0 and 068c576)
+     - top
+     - GDS, sign-off, IR missed
+     - +23.1
+     - 0
+     - +6.8
+     - 0
+     - see record
+     - 44,422 cells, 72.7%
+     - lpm_engine-signoff-3.rst
