@@ -13,7 +13,19 @@ The slice's own whole run had passed on the same GDS and RTL just before.
            fail drop/VDD: 19.139 % (at most 1.92), 134 mV at u_slice6 (256.824, 65.257)
            fail drop/VSS: 3.798 % (at most 1.92), 26.6 mV at clkbuf_leaf_201_core_clk (202.77, 264.06)
 
-Both fixes held: gatesim and power passed, and their pending rows went.
+It took 2,375 s and ended in SIGNOFF FAIL with 25 checks passed.
+Every check passed but ir; gatesim, power and levels failed only on the rows of signoff/pending that the run had read at its start, which said they would fail (``nothing fails under the pending row: remove the row``).
+Those rows are removed, so on the present pending list the verdict of this layout is SIGNOFF OPEN, with ir open.
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2375 s
+   FAIL  levels       fail pending/*: nothing fails under the pending row lpm_engine:levels: remove the row
+   PASS  goals        1 of 1 items passed      (bench_lookups_per_kcycle 2000 against at least 2000)
+   SIGNOFF FAIL lpm_engine (not signed off): 25 passed; failed: gatesim, power, levels; open: ir
+
+The figures were written to runs/signoff.csv with ``--record``.
 
 Diagnosis of the drop
 ---------------------
