@@ -12,7 +12,7 @@ ENGINE_SPEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.spef
 SLICE_CHAIN_REPORT ?= $(BUILD_ROOT)/lpm_slice/reports/scan_chains.txt
 ENGINE_CHAIN_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/lpm_engine/reports/scan_chains.txt) $(BUILD_ROOT)/lpm_engine/logs/place.log)
 
-.PHONY: checks check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
+.PHONY: checks check-sims check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
 .PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots
 
 checks: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
@@ -26,21 +26,29 @@ export CELL_MODELS SRAM_MODELS
 $(CELL_MODELS): scripts/sim_cell_models.py
 	@python3 -B scripts/sim_cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECK_DIR)/cells
 
+# NETLIST SIMULATIONS
+# Every simulation runs on the netlists that the finish stage writes, after
+# routing, ECO and fill.
+check-sims: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
+
 # SCAN SHIFT
 # The slice's chains on its own netlist, then all 196 chains through the
 # engine's pins, with the slices as their netlists inside the top.
+SCAN_CHAINS_SLICE = 20
+SCAN_CHAINS_ENGINE = 196
+
 check-scan-slice: $(CELL_MODELS)
 	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_slice lpm_slice "$(SLICE_NETLIST)" \
-	  "lpm_slice=$(SLICE_CHAIN_REPORT)"
+	  "lpm_slice=$(SLICE_CHAIN_REPORT)" $(SCAN_CHAINS_SLICE)
 
 check-scan-engine: $(CELL_MODELS)
 	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_engine lpm_engine "$(ENGINE_NETLIST) $(SLICE_NETLIST)" \
-	  "lpm_slice=$(SLICE_CHAIN_REPORT) lpm_engine=$(ENGINE_CHAIN_REPORT)"
+	  "lpm_slice=$(SLICE_CHAIN_REPORT) lpm_engine=$(ENGINE_CHAIN_REPORT)" $(SCAN_CHAINS_ENGINE)
 
 # RESET FROM AN UNKNOWN STATE
-# The engine's RTL, then the synthesized netlists of both levels, each
-# from unknown flops and memories.
-RESET_NETLISTS ?= $(BUILD_ROOT)/lpm_engine/1_synth.v $(BUILD_ROOT)/lpm_slice/1_synth.v
+# The engine's RTL, then the final netlists of both levels, each from
+# unknown flops and memories.
+RESET_NETLISTS ?= $(ENGINE_NETLIST) $(SLICE_NETLIST)
 
 check-reset-x: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/reset_x
@@ -56,8 +64,10 @@ check-reset-x: $(CELL_MODELS)
 
 # MBIST ON THE NETLISTS
 # Good memories, then a stuck bit in every node bank, every result bank
-# and every descriptor bank (the memory models' fault mask).
+# and every descriptor bank (the memory models' fault mask). Each run must
+# also count every macro of the engine as tested at every word.
 MBIST_FAULTS = 0 1 2 4
+MBIST_SRAMS = 48
 
 check-mbist-netlist: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/mbist
@@ -71,6 +81,9 @@ check-mbist-netlist: $(CELL_MODELS)
 	  echo "MBIST through the TAP, stuck-bit mask $$fault"; \
 	  scripts/sim_check.sh $(CHECK_DIR)/mbist/stuck_$$fault.log "MBIST PASS" $(CHECK_DIR)/mbist/netlist.f \
 	    mbist_netlist_tb --gates +sram_stuck=$$fault $(MBIST_ARGS) || status=1; \
+	  grep -E "^MBIST SRAMS" $(CHECK_DIR)/mbist/stuck_$$fault.log; \
+	  grep -q "^MBIST SRAMS: $(MBIST_SRAMS) of $(MBIST_SRAMS) tested" $(CHECK_DIR)/mbist/stuck_$$fault.log \
+	    || { echo "MBIST FAIL: not all $(MBIST_SRAMS) SRAMs tested, log in $(CHECK_DIR)/mbist/stuck_$$fault.log"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -3,9 +3,11 @@ import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Copy a netlist with some pins connected to other nets, or some cells swapped.")
+parser = argparse.ArgumentParser(description="Copy a netlist with some pins connected to other nets, some cells swapped "
+                                             "or some ports resized.")
 parser.add_argument("netlist")
-parser.add_argument("edits", help="file of lines 'instance pin net' or 'instance cell master'; # starts a comment")
+parser.add_argument("edits", help="file of lines 'instance pin net', 'instance cell master' or 'port port range'; "
+                                  "# starts a comment")
 parser.add_argument("output")
 args = parser.parse_args()
 
@@ -23,6 +25,13 @@ with open(args.edits) as handle:
 text = open(args.netlist).read()
 for instance, pin, net in edits:
     name = re.escape(instance if re.fullmatch(r"[A-Za-z_]\w*", instance) else "\\" + instance)
+    if pin == "port":
+        declaration = re.compile(rf"^(\s*(?:input|output|inout)\s+)\[\d+:\d+\](\s+{name}\s*;)", re.M)
+        text, count = declaration.subn(lambda match: match.group(1) + net + match.group(2), text, count=1)
+        if count != 1:
+            sys.exit(f"netlist edit: no port {instance} in {args.netlist}")
+        print(f"netlist edit: port {instance} now {net}")
+        continue
     if pin == "cell":
         statement = re.compile(rf"^(\s*)\S+(\s+{name}\s*\()", re.M)
         text, count = statement.subn(lambda match: match.group(1) + net + match.group(2), text, count=1)

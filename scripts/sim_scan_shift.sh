@@ -4,6 +4,7 @@ work=$1
 top=$2
 netlists=$3    # the top's netlist first
 reports=$4     # MODULE=FILE chain reports
+expected=$5    # chains at the top's pins
 mkdir -p "$work"
 
 for file in $netlists; do
@@ -25,8 +26,13 @@ if [ ! -s "$work/chains.txt" ]; then
   exit 1
 fi
 
-# SIMULATION
 chains=$(wc -l < "$work/chains.txt")
+if [ "$chains" -ne "$expected" ]; then
+  echo "SCAN SHIFT FAIL: $chains chains traced in $top, expected $expected"
+  exit 1
+fi
+
+# SIMULATION
 define=""
 if [ "$top" = lpm_engine ]; then define="--define SCAN_ENGINE=$chains"; fi
 {

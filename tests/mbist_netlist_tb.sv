@@ -1,11 +1,75 @@
 `timescale 1ns/1ps
 
 // Runs MBIST through the TAP on the engine and checks the fail flags.
+package sram_tally_pkg;
+  int instances;
+  int tested;
+  int tested_by_kind [string];
+endpackage
+
+// SRAM ACCESS TALLY
+// Bound into every macro model, so the count comes from the netlist's own
+// instances rather than from the fail flags.
+module sram_tally #(
+  parameter string KIND       = "",
+  parameter int    WORDS      = 256,
+  parameter int    ADDR_WIDTH = 8,
+  parameter int    BITS       = 64
+) (
+  input logic                  clk,
+  input logic                  ce_in,
+  input logic                  we_in,
+  input logic [ADDR_WIDTH-1:0] addr_in,
+  input logic [BITS-1:0]       wd_in
+);
+
+  bit [WORDS-1:0] wrote_zero;
+  bit [WORDS-1:0] wrote_one;
+  bit [WORDS-1:0] was_read;
+  bit [WORDS-1:0] complete;
+  int             complete_words = 0;
+
+  initial sram_tally_pkg::instances++;
+
+  // A word counts once it has been written with all zeros, written with all
+  // ones and read.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && !$isunknown(addr_in)) begin
+      if (we_in === 1'b1 && wd_in === '0)
+        wrote_zero[addr_in] = 1'b1;
+      else if (we_in === 1'b1 && wd_in === '1)
+        wrote_one[addr_in] = 1'b1;
+      else if (we_in === 1'b0)
+        was_read[addr_in] = 1'b1;
+      if (wrote_zero[addr_in] && wrote_one[addr_in] && was_read[addr_in] && !complete[addr_in]) begin
+        complete[addr_in] = 1'b1;
+        complete_words++;
+        if (complete_words == WORDS) begin
+          sram_tally_pkg::tested++;
+          if (sram_tally_pkg::tested_by_kind.exists(KIND))
+            sram_tally_pkg::tested_by_kind[KIND]++;
+          else
+            sram_tally_pkg::tested_by_kind[KIND] = 1;
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind fakeram_256x64 sram_tally #(.KIND("node"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
+  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
+bind fakeram7_256x32 sram_tally #(.KIND("result"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
+  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
+bind fakeram7_64x28 sram_tally #(.KIND("descriptor"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
+  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
+
 module mbist_netlist_tb;
 
   localparam bit [3:0] IR_MBIST_CTRL = 4'b0010;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b0011;
   localparam int SLICES = 8;
+  localparam int SRAMS = 6 * SLICES;
   localparam int MAX_POLLS = 20;
 
   // CLOCKS
@@ -75,8 +139,9 @@ module mbist_netlist_tb;
 
   // TAP ACCESS
   // tms and tdi change on the falling edge of tck, and tdo is sampled on
-  // the rising edge.
-  task automatic tap_step(bit mode, bit data_in, output bit data_out);
+  // the rising edge. What is read stays four-state, so that an unknown fail
+  // flag is reported rather than read as a pass.
+  task automatic tap_step(bit mode, bit data_in, output logic data_out);
     @(negedge tck);
     tms = mode;
     tdi = data_in;
@@ -85,8 +150,8 @@ module mbist_netlist_tb;
   endtask
 
   // From Run-Test/Idle through Select, Capture and Shift, and back to Run-Test/Idle.
-  task automatic tap_scan(bit instruction, int width, bit [63:0] data_in, output bit [63:0] data_out);
-    bit ignored;
+  task automatic tap_scan(bit instruction, int width, bit [63:0] data_in, output logic [63:0] data_out);
+    logic ignored;
     tap_step(1'b1, 1'b0, ignored);
     if (instruction)
       tap_step(1'b1, 1'b0, ignored);
@@ -102,13 +167,17 @@ module mbist_netlist_tb;
   // TEST
   int errors = 0;
 
+  function automatic int tested_count(string kind);
+    return sram_tally_pkg::tested_by_kind.exists(kind) ? sram_tally_pkg::tested_by_kind[kind] : 0;
+  endfunction
+
   initial begin
     bit [31:0] stuck;
     bit [31:0] expect_stuck;
     bit [47:0] expected;
-    bit [63:0] seen;
-    bit [49:0] status;
-    bit ignored;
+    logic [63:0] seen;
+    logic [49:0] status;
+    logic ignored;
     int polls;
 
     stuck = 0;
@@ -153,6 +222,16 @@ module mbist_netlist_tb;
     end
     if (status[47:0] !== expected) begin
       $display("ERROR: MBIST fail flags %h, expected %h for stuck bits in kinds %0h", status[47:0], expected, stuck);
+      errors++;
+    end
+
+    // macro count
+    $display("MBIST SRAMS: %0d of %0d tested at every word, %0d instances (%0d node, %0d result, %0d descriptor)",
+             sram_tally_pkg::tested, SRAMS, sram_tally_pkg::instances, tested_count("node"), tested_count("result"),
+             tested_count("descriptor"));
+    if (sram_tally_pkg::instances != SRAMS || sram_tally_pkg::tested != SRAMS) begin
+      $display("ERROR: %0d SRAM instances, %0d tested at every word, expected %0d", sram_tally_pkg::instances,
+               sram_tally_pkg::tested, SRAMS);
       errors++;
     end
 
