@@ -155,22 +155,37 @@ $(3)-$(2): $(BUILD_ROOT)/$(1)/$(output_$(3))
 .PHONY: $(3)-$(2)
 endef
 
-# The top reads the slice through its abstract views, written one corner a session.
+# The top's stages take the slice's views as inputs, so their names stand
+# before the block rules.
 SLICE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_slice/views
 SLICE_VIEWS = $(SLICE_VIEW_DIR)/lpm_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEW_DIR)/lpm_slice_$(corner).lib)
 
 $(eval $(call block_rules,lpm_slice,slice,$(SLICE_RTL),,core_clk,core_rst_n))
 $(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),lpm_slice,core_clk cfg_clk tck,core_rst_n cfg_rst_n trst_n))
 
-$(SLICE_VIEWS) &: $(BUILD_ROOT)/lpm_slice/7_finish.odb flow/abstract.tcl flow/setup.tcl constraints/lpm_slice.sdc
-	@for corner in slow fast typical; do \
-	  echo "views of lpm_slice at $$corner, log in $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log"; \
-	  CORNERS=$$corner SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=lpm_slice BUILD=$(BUILD_ROOT)/lpm_slice THREADS_PNR=$(THREADS_PNR) \
-	    $(PNR) flow/abstract.tcl > $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD_ROOT)/lpm_slice/logs/abstract_$$corner.log; exit 1; }; \
-	done
+# SLICE VIEWS
+# Each corner's Liberty comes from a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# function-mode sessions write the Liberty and the LEF, and a fourth session
+# writes the shift mode's constraints.
+VIEW_SESSIONS = slow:func fast:func typical:func slow:shift
 
-views-slice: $(SLICE_VIEWS)
+# $(1) block, $(2) view folder
+define write_views
+	@for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(BUILD_ROOT)/$(1)/logs/abstract_$${corner}_$$mode.log; \
+	  echo "views of $(1) at $$corner in $$mode mode, log in $$log"; \
+	  CORNERS=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(2) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) \
+	    $(PNR) flow/abstract.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+endef
+
+SLICE_CONSTRAINTS = $(SLICE_VIEW_DIR)/lpm_slice_func.sdc $(SLICE_VIEW_DIR)/lpm_slice_shift.sdc
+
+$(SLICE_VIEWS) $(SLICE_CONSTRAINTS) &: $(BUILD_ROOT)/lpm_slice/7_finish.odb flow/abstract.tcl flow/setup.tcl constraints/lpm_slice.sdc
+	$(call write_views,lpm_slice,$(SLICE_VIEW_DIR))
+
+views-slice: $(SLICE_VIEWS) $(SLICE_CONSTRAINTS)
 
 # SLICE GDS
 # The kit's cell layouts are merged into the final DEF. The kit has no SRAM
@@ -211,22 +226,20 @@ gds-engine: $(BUILD_ROOT)/lpm_engine/7_finish.gds
 .PHONY: gds-engine
 
 # ENGINE VIEWS
-# The top's own abstract and timing views for hand-off, written as the
+# The top's own abstract, timing views and constraints, written as the
 # slice's are.
-ENGINE_VIEW_DIR = $(BUILD_ROOT)/lpm_engine/views
+ENGINE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_engine/views
+ENGINE_VIEWS = $(ENGINE_VIEW_DIR)/lpm_engine.lef $(foreach corner,slow fast typical,$(ENGINE_VIEW_DIR)/lpm_engine_$(corner).lib) \
+  $(ENGINE_VIEW_DIR)/lpm_engine_func.sdc $(ENGINE_VIEW_DIR)/lpm_engine_shift.sdc
 
 $(BUILD_ROOT)/lpm_engine/stamps/views.sum: FORCE $(BUILD_ROOT)/lpm_engine/7_finish.odb
-	@$(stamp) $@ flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(BUILD_ROOT)/lpm_engine/7_finish.odb
+	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
+	  flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(BUILD_ROOT)/lpm_engine/7_finish.odb
 
-$(ENGINE_VIEW_DIR)/lpm_engine.lef: $(BUILD_ROOT)/lpm_engine/stamps/views.sum
-	@for corner in slow fast typical; do \
-	  echo "views of lpm_engine at $$corner, log in $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log"; \
-	  CORNERS=$$corner VIEW_DIR=$(ENGINE_VIEW_DIR) BLOCK=lpm_engine BUILD=$(BUILD_ROOT)/lpm_engine THREADS_PNR=$(THREADS_PNR) \
-	    $(PNR) flow/abstract.tcl > $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD_ROOT)/lpm_engine/logs/abstract_$$corner.log; exit 1; }; \
-	done
+$(ENGINE_VIEWS) &: $(BUILD_ROOT)/lpm_engine/stamps/views.sum
+	$(call write_views,lpm_engine,$(ENGINE_VIEW_DIR))
 
-views-engine: $(ENGINE_VIEW_DIR)/lpm_engine.lef
+views-engine: $(ENGINE_VIEWS)
 .PHONY: views-engine
 
 # PICTURE
@@ -294,24 +307,58 @@ signoff:
 	$(MAKE) views
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlist, parasitics and SDC of both
-# levels, gathered under one folder.
-HANDOFF_DIR = $(BUILD_ROOT)/views
+# Both levels from their final databases: GDS, LEF, Liberty of each corner,
+# netlist, parasitics, the SDC of each mode, and the database itself with
+# its DEF. Every source is looked for before the folder is emptied, and the
+# view checks below run on the copies.
+HANDOFF_DIR ?= $(BUILD_ROOT)/views
+
+# $(1) block, $(2) view folder: pairs of source and hand-off name
+handoff_files = $(foreach type,gds v spef odb def,$(BUILD_ROOT)/$(1)/7_finish.$(type):$(1).$(type)) \
+  $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_func.sdc $(1)_shift.sdc,$(2)/$(name):$(name))
+HANDOFF_FILES = $(call handoff_files,lpm_slice,$(SLICE_VIEW_DIR)) $(call handoff_files,lpm_engine,$(ENGINE_VIEW_DIR))
 
 views: gds-slice views-slice gds-engine views-engine
-	@mkdir -p $(HANDOFF_DIR)
-	@for block in lpm_slice lpm_engine; do \
-	  for file in $(BUILD_ROOT)/$$block/7_finish.gds $(BUILD_ROOT)/$$block/7_finish.v $(BUILD_ROOT)/$$block/7_finish.spef \
-	      $(BUILD_ROOT)/$$block/views/$$block.lef $(BUILD_ROOT)/$$block/views/$${block}_slow.lib \
-	      $(BUILD_ROOT)/$$block/views/$${block}_typical.lib $(BUILD_ROOT)/$$block/views/$${block}_fast.lib; do \
-	    test -s $$file || { echo "hand-off view missing: $$file"; exit 1; }; \
-	  done; \
-	  cp $(BUILD_ROOT)/$$block/views/$$block.lef $(BUILD_ROOT)/$$block/views/$${block}_*.lib $(HANDOFF_DIR)/; \
-	  cp $(BUILD_ROOT)/$$block/7_finish.gds $(HANDOFF_DIR)/$$block.gds; \
-	  cp $(BUILD_ROOT)/$$block/7_finish.v $(HANDOFF_DIR)/$$block.v; \
-	  cp $(BUILD_ROOT)/$$block/7_finish.spef $(HANDOFF_DIR)/$$block.spef; \
-	  cp constraints/$$block.sdc $(HANDOFF_DIR)/$$block.sdc; \
+	@for pair in $(HANDOFF_FILES); do \
+	  test -s $${pair%%:*} || { echo "hand-off view missing: $${pair%%:*}"; exit 1; }; \
 	done
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@for pair in $(HANDOFF_FILES); do cp $${pair%%:*} $(HANDOFF_DIR)/$${pair#*:}; done
+	@cd $(HANDOFF_DIR) && sha256sum $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) > SHA256SUMS
 	@ls $(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory check-views-slice check-views-engine VIEWS_CHECK_DIR=$(HANDOFF_DIR)
 .PHONY: views
+
+# VIEW CHECKS
+# The slice's hand-off views in a fresh session of the timer: LEF, netlist
+# and the three Liberty files must agree on every pin, link into a wrapper
+# and carry every arc, and clock to output must fall from slow to fast.
+# scan_en and test_mode are held by case analysis in both modes, so they
+# have no arcs.
+VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)
+VIEWS_CHECK_WORK ?= $(BUILD_ROOT)/checks/views
+
+check-views-slice:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@echo "views of lpm_slice in $(VIEWS_CHECK_DIR), log in $(VIEWS_CHECK_WORK)/slice.log"
+	@BLOCK=lpm_slice VIEWS_DIR=$(VIEWS_CHECK_DIR) WORK=$(VIEWS_CHECK_WORK) CLOCK_PINS=core_clk STATIC_PINS="scan_en test_mode" \
+	  CHECK_PERIOD=888.8 TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef timeout 600 \
+	  $(PNR) scripts/check_views.tcl > $(VIEWS_CHECK_WORK)/slice.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL) |^VIEWS" $(VIEWS_CHECK_WORK)/slice.log; \
+	  if grep -E "^\[(WARNING|ERROR)|^Error" $(VIEWS_CHECK_WORK)/slice.log; then \
+	    echo "VIEWS FAIL: the timer warned or stopped while reading, log in $(VIEWS_CHECK_WORK)/slice.log"; exit 1; fi; \
+	  grep -q "^VIEWS PASS" $(VIEWS_CHECK_WORK)/slice.log && [ $$status -eq 0 ] \
+	  || { echo "VIEWS FAIL: exit status $$status, log in $(VIEWS_CHECK_WORK)/slice.log"; exit 1; }
+
+# The merged top GDS must hold the eight slice copies where the DEF places
+# them, and the slice cell must hold its layout.
+VIEWS_CHECK_GDS ?= $(VIEWS_CHECK_DIR)/lpm_engine.gds
+VIEWS_CHECK_DEF ?= $(VIEWS_CHECK_DIR)/lpm_engine.def
+
+check-views-engine:
+	@$(PYTHON_EXE) -B scripts/check_top_gds.py --gds $(VIEWS_CHECK_GDS) --def $(VIEWS_CHECK_DEF) \
+	  --top lpm_engine --block lpm_slice --copies 8
+.PHONY: check-views-slice check-views-engine
+
 include checks.mk

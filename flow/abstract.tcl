@@ -14,13 +14,24 @@ set view_dir [dict get [list lpm_slice $slice_views lpm_engine $build/views] $bl
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 file mkdir $view_dir
 
+# WHAT THIS SESSION WRITES
+# The timing and LEF views are the function mode's. A session in shift mode
+# writes only that mode's constraints, and the constraints of each mode are
+# written at the slow corner.
+set mode $::SIGNOFF_MODE
+set write_model [expr {$mode eq "func"}]
+set write_constraints [expr {$corner eq "slow"}]
+if {!$write_model && !$write_constraints} {
+  error "a $mode session writes only constraints, at the slow corner (CORNERS=slow)"
+}
+
 # CONSTRAINTS
-# The views come from the slice's own SDC less its set_driving_cell lines,
-# because the model would count the input driver into every arc, the clock
-# pin's too.
-set views_sdc $view_dir/${block}_$corner.sdc
-set input [open $sdc_file]
-set output [open $views_sdc w]
+# The model is written from the SDC less its set_driving_cell lines, because
+# the model would count the input driver into every arc, the clock pin's too.
+set full_sdc $sdc_file
+set model_sdc $view_dir/${block}_${corner}_model.sdc
+set input [open $full_sdc]
+set output [open $model_sdc w]
 set dropped 0
 while {[gets $input line] >= 0} {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -31,8 +42,8 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-if {$dropped == 0} { error "$sdc_file has no set_driving_cell line to leave out: check the views' constraints" }
-set sdc_file $views_sdc
+if {$dropped == 0} { error "$full_sdc has no set_driving_cell line to leave out: check the views' constraints" }
+set sdc_file $model_sdc
 
 # The port budgets follow the clock tree, so the SDC is read as after it.
 set ::clock_tree_built 1
@@ -48,10 +59,26 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Port budgets count from the mean clock arrival, which moves with the
+# extracted clock wires, so the constraints are read again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # VIEWS
-write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib
+if {$write_model} {
+  write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib
+}
 
 # The LEF is the same at every corner and is written with the slow one.
-if {$corner eq "slow"} {
+if {$write_model && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
+}
+
+# HAND-OFF CONSTRAINTS
+# The whole SDC, driving cells included, written out so that it needs
+# neither the mode switch nor the arrival helper that it sources.
+if {$write_constraints} {
+  read_sdc $full_sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $view_dir/${block}_$mode.sdc
 }
