@@ -212,7 +212,13 @@ Slice
 The slice outline is a rectangle of aspect 1.6, standing.
 From the first estimate of 3,050 um2 of cells and 3,248 um2 of SRAM (4 x 16.72 x 42.0 + 8.36 x 42.0 + 14.63 x 6.0) at 53% utilization, the core is 11,880 um2, about 86 x 138 um.
 Utilization here is cells and macros over the core area as OpenROAD reports it, on the placed design with scan and before the clock tree.
-The outline is fixed from the measured area at RTL freeze.
+The outline is fixed from the measured area at RTL freeze (synthesis of commit 3105831):
+
+- Cells 2,763.2 um2, plus 349.2 um2 for their scan flops, grown by 5% for the taps and placement repair, give 3,268.0 um2.
+- With the SRAMs' 3,247.9 um2, the core must hold 6,515.9 um2, so at 53% it is 12,294 um2.
+- At aspect 1.6 and a 1.08 um margin, snapped to the 0.054 um site and the 0.27 um row, the core is 87.264 x 140.94 um (12,299 um2) and the die 89.424 x 143.1 um (12,796.6 um2).
+
+The slice floorplan takes these figures as numbers and prints the utilization that the netlist gives in them.
 
 - Signal pins are on the north edge, which faces the band.
 - The node banks stand in two columns at the south end, two on the west edge mirrored with pins facing east, and two on the east edge with pins facing west.

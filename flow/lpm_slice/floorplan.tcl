@@ -46,30 +46,15 @@ foreach inst [$chip getInsts] {
 }
 
 # OUTLINE
-# The core holds the netlist's cells with their scan flops, grown by what
-# taps and placement repair added in the last run, and the macros, at the
-# target utilization:
-#   core_area = ((cell_area + scan_area) * placement_growth + macro_area) / utilization
-# The die is 1.6 times as tall as it is wide, with the margin all round.
-set utilization 0.53
-set placement_growth 1.05
-set aspect 1.6
+# Fixed at RTL freeze from the measured area at 53% utilization.
 set margin 1.08
-set core_area [expr {(($cell_area + $scan_area) * $placement_growth + $macro_area) / $utilization}]
-
-# (aspect * width - 2 margin) (width - 2 margin) = core_area
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set site_width 0.054
-set row_height 0.27
-set core_width [snap_up [expr {$die_width - 2.0 * $margin}] $site_width]
-set core_height [snap_up [expr {$aspect * $die_width - 2.0 * $margin}] $row_height]
+set core_width 87.264
+set core_height 140.94
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "Outline: cells %.1f um2, scan %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $scan_area $macro_area $die_width $die_height $core_width $core_height]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.1f um2, scan %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $scan_area $macro_area $die_width $die_height $core_width $core_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -87,6 +72,7 @@ set core_top [expr {$margin + $core_height}]
 # facing in. The macros' bottom edges sit on the 0.048 um M4 track pitch,
 # and so does every macro pin.
 set track 0.048
+set site_width 0.054
 set node_banks [macros_of fakeram_256x64]
 set result_banks [macros_of fakeram7_256x32]
 set descriptor_banks [macros_of fakeram7_64x28]
