@@ -253,14 +253,73 @@ Routing uses M1 to M7, and M8 and M9 carry power only.
 Power
 -----
 
-Bumps on a 50 um pitch cover the die, VDD and VSS alternating in a checkerboard.
-The top grid is an M8 and M9 mesh under the bumps, with M7 straps down to the band's grid and to the slices' M6 supply pins.
+Bumps on a 50 um pitch cover the die, VDD and VSS alternating in a checkerboard, 8 columns by 7 rows on the 412.3 x 369.9 um die, so each rail has 28 bumps, one for every 5,450 um2.
+The top grid is a dense M8 and M9 mesh under the bumps, with M7 straps down to the band's grid and to the slices' M6 supply pins.
 
 The static IR limit is 21 mV per rail (3% of 0.70 V) at 1.25 times the power-virus power, and the drops of the two levels add.
 A first estimate of 155 mW at the workload (1.1 W/mm2), with one bump per 5,000 um2 for each rail, puts the top near 2.2% at 1.25 times, so the top gets 16.8 mV (2.4%) and the slice 4.2 mV (0.6%).
 Sign-off measures at the workload's own power, and static drop scales with current, so its limits are 16.8 / 1.25 = 13.4 mV (1.92%) for the top and 4.2 / 1.25 = 3.4 mV (0.48%) for the slice.
 The SRAM power for IR is the specification's estimate, 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice.
 The build writes run-time copies of the three fakeram Liberty files without power groups, because the kit gives every size the same placeholder of about 3.2 mW at 1.125 GHz, and sign-off adds the estimate to what Liberty states.
+
+Top grid
+^^^^^^^^
+
+The top's second whole sign-off run measured 163.6 mW at the workload, 128.7 mW of it in the eight slice copies (16.09 mW each, SRAMs included), so each rail carries 234 mA, and each bump 8.4 mA.
+Sign-off takes M7 to M9 at 0.401 ohm a square, a V7 cut at 8.2 ohm and a V8 cut at 6.3 ohm.
+M8 and M9 may be at most 2 um wide, and wires of 1 um or more keep 1 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap
+     - Pitch of each net
+     - Share of each net
+     - Sheet resistance of each net
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6.25 um
+     - 32%
+     - 1.25 ohm/sq
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6.25 um
+     - 32%
+     - 1.25 ohm/sq
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.109 um
+     - 5.4%
+     - 7.4 ohm/sq
+   * - M6 (band)
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 5.3%
+     - 7.2 ohm/sq
+
+We expect the drop of each rail at the workload to add up as follows.
+
+- M8 and M9 carry the bump current sideways. Each rail's bumps sit on a lattice of one bump for every 5,450 um2, which gives each a cell of radius 41.6 um. A bump fed over its pad spreads its current from an effective radius of about 7 um, so the spreading drop is 8.4 mA x 1.25 ohm / 2 pi x (ln(41.6 / 7) - 0.5), about 2.1 mV.
+- An M8 to M9 via array has 17 x 17 cuts (0.022 ohm), and each rail has about 3,900 of them, so each carries about 60 uA and drops microvolts. The M7 to M8 arrays are about 0.05 ohm at about 100 uA each.
+- Sign-off draws a slice copy's current at the copy's M6 supply pins along its vertical centre line. One M7 pair is centred on that line in every slice column (the M7 pitch is a tenth of the slice pitch), so each of the copy's 26 supply straps a rail takes about 0.9 mA through a 21-cut stack (0.39 ohm) 0.35 um from the line, about 0.7 mV with the M6 piece. Between two M8 straps of its net (6.25 um apart) the centre M7 strap carries up to 0.45 mA over 3.1 um, about 1 mV.
+- The band's cells draw 35 mW over the band, fed by M7 at 10.1 um and M6 at 5.4 um, and the hub in the centre channel is the densest of them. We expect about 1 to 2 mV there.
+
+That is about 4 to 5 mV a rail (0.6 to 0.7%) against the top's 13.4 mV.
+The first grid, a pair of 1.6 um straps under each bump row and column, had a share of 3.2% and 12.5 ohm/sq a net, so its spreading term alone was about 20 mV.
+Its sign-off figure of 134 mV on VDD came from the feed, not the mesh (see the record of the top's IR cause in runs/).
+
+Sign-off is fed at the bumps.
+A bump's pad contacts every M9 strap of its net that lies wholly under the 16 um pad, so the power grid stage writes feed points 2 um apart along the middle 12 um of each such strap.
+Every bump has two straps of its own net under its pad, which gives 14 points a bump and 392 a rail.
+
+The hot spots are judged at 1.25 times the workload power: the top's drop at a slice copy's pins plus the slice's own drop at its node banks, node-step decoders and the clock buffers beside them must stay within 21 mV a rail.
+With about 6 mV from the top and 2.4 mV from the slice at 1.25 times, we expect about 10 mV.
 
 Test
 ----

@@ -191,6 +191,7 @@ def to_top(box, x, y, orient):
 
 
 failures = 0
+worst_spot = {}
 for rail in RAILS:
     rows = read_voltages(args.top_ir, rail)
     for copy, (x, y, orient) in sorted(copies.items()):
@@ -209,8 +210,17 @@ for rail in RAILS:
             total = args.scale * (drop + top)
             verdict = "PASS" if total <= args.limit else "FAIL"
             failures += verdict == "FAIL"
+            if (copy, rail) not in worst_spot or total > worst_spot[copy, rail][0]:
+                worst_spot[copy, rail] = (total, spot, drop, top)
             print(f"{verdict} {copy} {spot:16s} {rail}: {args.scale} x ({drop:.2f} slice + {top:.2f} top, {source}) "
                   f"= {total:.2f} mV (limit {args.limit:.0f})")
+
+print()
+print(f"Worst hot spot of each copy at {args.scale} times the power (mV)")
+print(f"{'copy':9s} {'rail':4s} {'spot':16s} {'slice':>6s} {'top':>6s} {'total':>6s}")
+for (copy, rail), (total, spot, drop, top) in sorted(worst_spot.items()):
+    print(f"{copy:9s} {rail:4s} {spot:16s} {drop:6.2f} {top:6.2f} {total:6.2f}")
+print()
 
 if failures:
     fail(f"{failures} hot spots over {args.limit:.0f} mV")

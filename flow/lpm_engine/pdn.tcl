@@ -27,24 +27,44 @@ set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 
 # CORE GRID
 # Followpins on M1 and M2 and straps on M5 and M6 feed the band's cells, as
-# in the slice. M7 straps come down on the band's M6 straps and on the
-# slices' M6 supply pins. M8 and M9 carry a mesh of strap pairs, one pair
-# under each row and each column of bumps, so that every bump pad (16 um)
-# covers a VDD and a VSS strap.
-set pair_width 1.6
-set pair_spacing 4.8
-set pair_half [expr {$pair_width + $pair_spacing / 2.0}]
+# in the slice. M7 pairs come down on the band's M6 straps and on the
+# slices' M6 supply pins, ten to a slice pitch, with one pair centred on
+# each slice's vertical centre line, where sign-off draws the slice's
+# current. M8 and M9 carry power only, so they are a dense mesh of 2 um
+# straps (the layers' widest), eight pairs to a bump pitch, each bump's
+# centre between a VDD and a VSS strap so that every 16 um pad covers two
+# straps of its own net.
+set slice_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_slice"} { continue }
+  set box [$inst getBBox]
+  lappend slice_centres [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set slice_centres [lsort -real -unique $slice_centres]
+if {[llength $slice_centres] != 4} { error "expected four slice columns, found [llength $slice_centres]" }
+set slice_centre [lindex $slice_centres 0]
+set slice_pitch [expr {[lindex $slice_centres 1] - $slice_centre}]
+set m7_width 0.544
+set m7_spacing 0.16
+set m7_pitch [expr {round($slice_pitch * 100.0) / 1000.0}]
+set m7_offset [expr {fmod($slice_centre - ($m7_width + $m7_spacing) / 2.0 - $core_left, $m7_pitch)}]
+
+set mesh_width 2.0
+set mesh_spacing 1.124
+set mesh_pitch [expr {$bump_pitch / 8.0}]
+# Offsets give the centre of the first strap of a pair, from the core origin.
+set mesh_lead [expr {($mesh_width + $mesh_spacing) / 2.0}]
+set m8_offset [expr {fmod($bump_y0 - $mesh_lead - $core_bottom, $mesh_pitch)}]
+set m9_offset [expr {fmod($bump_x0 - $mesh_lead - $core_left, $mesh_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $pair_width -spacing $pair_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $pair_half - $core_bottom}]
-add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - $pair_half - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
 # Vias from M6 to M7 and from M8 to M9 get a wider cut pitch than the
 # generator's default, whose cuts break the kit's via spacing rules.
@@ -63,8 +83,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
 # BUMP FEED POINTS
-# Sign-off feeds each net at its bumps: one point a bump, on the M9 strap of
-# the bump's net that lies under the pad.
+# A bump's pad contacts every M9 strap of its net that lies wholly under the
+# 16 um pad, along the pad's height. Sign-off gets points 2 um apart on each
+# such strap, never outside the pad.
 set pad_half 8.0
 proc m9_straps {net_name} {
   set straps {}
@@ -72,7 +93,7 @@ proc m9_straps {net_name} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
-      lappend straps [list [expr {double([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      lappend straps [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}] \
         [expr {double([$box yMin]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
     }
   }
@@ -83,18 +104,27 @@ set straps(VSS) [m9_straps VSS]
 
 set feed(VDD) {}
 set feed(VSS) {}
+set bump_count(VDD) 0
+set bump_count(VSS) 0
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    set found ""
+    set covered 0
     foreach strap $straps($net) {
-      lassign $strap strap_x low high
-      if {abs($strap_x - $x) <= $pad_half && $low <= $y && $y <= $high} { set found $strap_x }
+      lassign $strap left right low high
+      if {$left < $x - $pad_half || $right > $x + $pad_half} { continue }
+      set strap_x [expr {($left + $right) / 2.0}]
+      for {set step -3} {$step <= 3} {incr step} {
+        set point_y [expr {$y + 2.0 * $step}]
+        if {$point_y < $low || $point_y > $high} { error "$net strap at $strap_x ends under the bump at ($x, $y)" }
+        lappend feed($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      }
+      incr covered
     }
-    if {$found eq ""} { error "no $net strap on M9 under the bump at ($x, $y)" }
-    lappend feed($net) [format {["M9", %.3f, %.3f]} $found $y]
+    if {$covered < 2} { error "only $covered $net straps on M9 under the bump at ($x, $y)" }
+    incr bump_count($net)
   }
 }
 
@@ -105,6 +135,7 @@ foreach net {VDD VSS} {
   puts $file "$net = \[\n  [join $feed($net) ",\n  "],\n\]"
 }
 close $file
-puts "Bumps: $bump_columns x $bump_rows at $bump_pitch um, [llength $feed(VDD)] VDD and [llength $feed(VSS)] VSS feed points"
+puts "Bumps: $bump_columns x $bump_rows at $bump_pitch um, $bump_count(VDD) VDD and $bump_count(VSS) VSS,\
+  [llength $feed(VDD)] VDD and [llength $feed(VSS)] VSS feed points"
 
 save_stage 3_pdn
