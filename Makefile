@@ -248,7 +248,16 @@ picture-engine: $(BUILD_ROOT)/lpm_engine/7_finish.odb
 	QT_QPA_PLATFORM=offscreen BLOCK=lpm_engine BUILD=$(BUILD_ROOT)/lpm_engine CORNERS=typical \
 	  openroad -exit -no_init -threads $(THREADS_PNR) flow/lpm_engine/picture.tcl > $(BUILD_ROOT)/lpm_engine/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_ROOT)/lpm_engine/logs/picture.log; exit 1; }
-.PHONY: picture-engine
+
+# The drop map takes no layout prerequisite, because it must show the layout
+# that sign-off analysed rather than one rebuilt after it.
+IR_PICTURE ?= doc/images/lpm_engine_vdd_drop.png
+
+picture-ir:
+	python3 -B scripts/ir_map.py $(ENGINE_SIGNOFF_DIR)/ir/VDD.voltage.csv --net VDD --supply 0.70 \
+	  --def $(ENGINE_SIGNOFF_DIR)/layout/final.def --lef $(SLICE_VIEW_DIR)/lpm_slice.lef \
+	  --sources $(ENGINE_SOURCES) -o $(IR_PICTURE)
+.PHONY: picture-engine picture-ir
 
 # BUMP FEED POINTS
 # Sign-off must read its configuration before anything is built, so it takes
