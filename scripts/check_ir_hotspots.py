@@ -15,7 +15,7 @@ parser.add_argument("--slice-lef", required=True, help="the slice abstract that 
 parser.add_argument("--supply", type=float, default=0.70, help="V")
 parser.add_argument("--scale", type=float, default=1.25, help="power over the power virus")
 parser.add_argument("--limit", type=float, default=21.0, help="mV per rail, both levels")
-parser.add_argument("--band", type=float, default=10.0, help="um from a node bank's pin edge")
+parser.add_argument("--band", type=float, default=10.0, help="um from a node bank's pin edge, and around a copy")
 args = parser.parse_args()
 
 RAILS = ("VDD", "VSS")
@@ -200,13 +200,21 @@ for rail in RAILS:
         own = [row for row in rows if row[0] == copy]
         if not own:
             fail(f"no {rail} figure of {copy} in the top's IR")
+        # Sign-off gives a copy one node, at its centre, so the top's grid at
+        # the copy's ends counts through the top's own cells around it.
+        ring = (x - args.band, y - args.band, x + slice_width + args.band, y + slice_height + args.band)
+        around = [row for row in rows if row[0] != copy and inside(ring, row[1], row[2])]
         for (spot, spot_rail), (drop, where, _) in sorted(slice_drop.items()):
             if spot_rail != rail:
                 continue
             box = to_top(spots[spot]["area"], x, y, orient)
             above = [row for row in own if inside(box, row[1], row[2])]
-            source = "above the spot" if above else "worst node of the copy"
-            top = max(row[3] for row in (above or own))
+            node = max(row[3] for row in (above or own))
+            edge = max((row[3] for row in around), default=0.0)
+            if edge > node:
+                top, source = edge, "top cells within 10 um of the copy"
+            else:
+                top, source = node, "above the spot" if above else "worst node of the copy"
             total = args.scale * (drop + top)
             verdict = "PASS" if total <= args.limit else "FAIL"
             failures += verdict == "FAIL"
