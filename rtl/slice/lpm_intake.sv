@@ -234,4 +234,20 @@ module lpm_intake
     end
   end
 
+`ifndef SYNTHESIS
+  // CHECKS
+  // A random start state can hold rst_n high before any reset, as in the
+  // engine's gate-level runs. Each pass of this process waits for a reset
+  // and checks from its end to the next reset, so no flag variable is
+  // needed, which a random start would fill too.
+  always @(posedge clk iff rst_n === 1'b0) begin
+    @(posedge clk iff rst_n === 1'b1);
+    while (rst_n === 1'b1) begin
+      free_matches_idle : assert (free_count == COUNT_BITS'($countones(idle)));
+      redirect_owns_context : assert ((COUNT_BITS + 1)'(free_count) >= redirect_pending);
+      @(posedge clk);
+    end
+  end
+`endif
+
 endmodule
