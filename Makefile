@@ -289,6 +289,47 @@ early-slice: $(BUILD_ROOT)/lpm_slice/4_place.odb
 early-engine: $(BUILD_ROOT)/lpm_engine/1_synth.v
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml --early $<
 
+# BENCH RUNS IN THE SIMULATOR
+# Runs of the engine's bench that CI and sign-off leave out: any run by
+# BENCH_RUN, the long run without the workload's response stall, and the
+# workload with probes that count SRAM and context activity in every slice.
+# BENCH_RTL can name a changed copy of an RTL file.
+BENCH_DIR ?= $(BUILD_ROOT)/bench
+BENCH_RTL ?= $(ENGINE_RTL)
+BENCH_RUN ?= +test=workload
+LONG_CYCLES ?= 20000
+ACTIVITY_PROBE ?= tests/activity_probe.sv
+
+# $(1) run name, $(2) further files, $(3) plusargs
+define bench_run
+	@$(MAKE) --no-print-directory $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(BENCH_RTL) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv)) \
+	  $(2) > $(BENCH_DIR)/$(1).f
+	@echo "bench run $(3), log in $(BENCH_DIR)/$(1).log"
+	@scripts/sim_check.sh $(BENCH_DIR)/$(1).log "BENCH PASS" $(BENCH_DIR)/$(1).f lpm_tb $(3)
+endef
+
+bench-sim:
+	$(call bench_run,sim,,$(BENCH_RUN))
+
+bench-long:
+	$(call bench_run,long,,+test=long +long_cycles=$(LONG_CYCLES))
+	@grep "^long:" $(BENCH_DIR)/long.log
+
+bench-activity:
+	$(call bench_run,activity,$(ACTIVITY_PROBE),+test=workload)
+	@banks=$$(grep -c "^activity: node bank " $(BENCH_DIR)/activity.log); \
+	  [ $$banks -eq 32 ] && grep -q "^activity: packet bus" $(BENCH_DIR)/activity.log \
+	  || { echo "ACTIVITY FAIL: $$banks of 32 node-bank figures, log in $(BENCH_DIR)/activity.log"; exit 1; }
+	@grep "^activity: \(packet\|contexts\|result\|descriptor\)" $(BENCH_DIR)/activity.log
+	@awk '$$1 == "activity:" && $$2 == "node" { split($$4, part, "."); slice = part[3]; rates[slice] = rates[slice] " " $$5; \
+	  sum[slice] += $$5; count[slice]++ } \
+	  END { for (slice in sum) printf "activity: node banks of %s read%s a cycle, %.3f on average\n", slice, rates[slice], \
+	  sum[slice] / count[slice] }' $(BENCH_DIR)/activity.log | sort
+
+.PHONY: bench-sim bench-long bench-activity
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
