@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them.
 Each row below is a fault that was shown with a failing case, the fix taken into the plan, and the test or run that covers it.
 Rows R2-1 to R2-3 come from a second reading of the plan, which found them by reasoning alone.
+Rows R3-1 to R3-4 come from a reading of the reworked top power grid (the specification's Power section), with the requirements, by a reviewer who had no part in it, who recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +95,23 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
      - serious
      - The top's IR run takes each slice's power from the slice's own sign-off run, SRAMs included.
      - ``make check-level-power`` on the top's sign-off run: each slice copy counts with its own run's power (16.1 mW, 7.5 mW of it in SRAMs), and the totals must add up.
+   * - R3-1
+     - The plan expected 4 to 5 mV on each rail from a uniform bump lattice, but about 79% of a slice copy's current is drawn at its node-bank end, about 30 um beyond the last bump row; a mesh model with the real loads gives about 6 mV at the corner slices' ends.
+     - minor
+     - The Power section now expects 5 to 6 mV and names the worst places.
+     - Top sign-off ir check: 5.33 mV on VDD and 5.44 mV on VSS, worst in the hub (runs/lpm_engine-ir-2.rst).
+   * - R3-2
+     - The plan counted 26 supply straps a rail in each slice copy; the slice's LEF has 43 VDD and 44 VSS straps with the node-bank ones, so each takes about 0.5 mA, not 0.9 mA.
+     - minor
+     - Count and current corrected in the Power section.
+     - The same ir run.
+   * - R3-3
+     - Sign-off's drop file gives each slice copy a single node at its centre, so the hot-spot sum missed the top's drop at the copy's bank end, up to 1.1 mV higher in the mesh model.
+     - minor
+     - ``make check-ir-hotspots`` takes the worse of the copy's node and the top's cells within 10 um of the copy.
+     - ``make check-ir-hotspots`` on the top's run; bad case ``tests/cases/ir_hot_spots_edge`` (a hot top cell beside a copy) fails it.
+   * - R3-4
+     - The requirements' power virus keeps the node banks reading at near full rate, while two requests a cycle hold the 32 banks at no more than half rate, and the IR power comes from that run.
+     - minor
+     - The specification's power-virus section states the measured bank read rate and why the ports' ceiling bounds it; with the slices' logic power doubled the mesh model still gives about 9 mV against 13.4 mV.
+     - Bench run ``make bench-activity`` (runs/power-virus-1.rst).

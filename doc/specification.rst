@@ -262,6 +262,60 @@ Sign-off measures at the workload's own power, and static drop scales with curre
 The SRAM power for IR is the specification's estimate, 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice.
 The build writes run-time copies of the three fakeram Liberty files without power groups, because the kit gives every size the same placeholder of about 3.2 mW at 1.125 GHz, and sign-off adds the estimate to what Liberty states.
 
+Power virus
+^^^^^^^^^^^
+
+The power virus is the bench's workload run, and sign-off takes power from the run's measured window of 2,000 cycles.
+Both request ports offer a random 32-bit lookup every cycle, spread so that each slice receives one call every 4 cycles, and the packet bus carries a valid beat of random data every cycle.
+The tables hold one trie of eight levels whose nodes have every external bit set, so every key walks all eight levels and hits at a leaf.
+Request ready stays high through the window, and the engine answers 2,000 lookups per 1,000 cycles.
+
+The two request ports' ceiling sets the rate of everything inside.
+A slice at 0.25 lookups a cycle makes 2 node reads a cycle over its four node banks, which is 0.5 reads a bank and cycle, half the full rate.
+The root node stands at address 0 in bank 0, so bank 0 takes the root read of every walk and a quarter of the other seven reads, 2.75 of the 8.
+The result and descriptor banks make one read a lookup.
+The workload run prints the packet bus figure, and ``make bench-activity`` repeats the run with probes that count the reads at every SRAM's pins and the busy contexts of every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, in the window
+     - Expected
+     - Measured, all eight slices
+   * - node bank 0, reads a cycle
+     - 0.69
+     - 0.67 to 0.71
+   * - node banks 1 to 3, reads a cycle
+     - 0.44
+     - 0.41 to 0.47
+   * - node banks of a slice, reads a bank and cycle
+     - 0.50
+     - 0.50
+   * - result bank, reads a cycle
+     - 0.25
+     - 0.25
+   * - descriptor bank, reads a cycle
+     - 0.25
+     - 0.25
+   * - busy contexts of 18
+     - 11.3 to 12.5
+     - 11.5 to 11.7
+   * - packet bus input, share of the 512 data bits that toggle a cycle
+     - 0.50
+     - 0.50
+
+The run falls short of the requirement's power virus in three ways.
+
+- Not every context issues back to back. About 6.4 of the 18 contexts of a slice wait, because the ports deliver 0.25 calls a cycle to each slice, and no traffic through the ports can keep them all busy with 32-bit lookups.
+- The requirement expects the 32 node banks to read at near full rate. The ports' ceiling holds them at half rate, and at 0.7 in the busiest bank.
+- The trie is full in depth but not in content. It fills 113 of the 1,024 node words, and the 16 nodes of a level are the same word, so a read word differs from the bank's previous read in about a tenth of its bits. A trie of distinct nodes would drive the node-step decoders harder.
+
+Sign-off takes the SRAM power from the fixed estimates of 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice, whatever the activity.
+The half-rate banks therefore do not lower it.
+The estimates give no read rate.
+If they are full-rate figures, as the requirement's expectation of near-full-rate reading suggests, and the power follows the read rate, the node banks draw about half of their 6.0 mW at the virus, and the IR figures built on the estimates hold about 3 mW a slice of margin, a fifth of the slice's 16.1 mW at the workload.
+If they are figures at the virus's own rate, they stand as they are.
+
 Top grid
 ^^^^^^^^
 
@@ -307,10 +361,13 @@ We expect the drop of each rail at the workload to add up as follows.
 
 - M8 and M9 carry the bump current sideways. Each rail's bumps sit on a lattice of one bump for every 5,450 um2, which gives each a cell of radius 41.6 um. A bump fed over its pad spreads its current from an effective radius of about 7 um, so the spreading drop is 8.4 mA x 1.25 ohm / 2 pi x (ln(41.6 / 7) - 0.5), about 2.1 mV.
 - An M8 to M9 via array has 17 x 17 cuts (0.022 ohm), and each rail has about 3,900 of them, so each carries about 60 uA and drops microvolts. The M7 to M8 arrays are about 0.05 ohm at about 100 uA each.
-- Sign-off draws a slice copy's current at the copy's M6 supply pins along its vertical centre line. One M7 pair is centred on that line in every slice column (the M7 pitch is a tenth of the slice pitch), so each of the copy's 26 supply straps a rail takes about 0.9 mA through a 21-cut stack (0.39 ohm) 0.35 um from the line, about 0.7 mV with the M6 piece. Between two M8 straps of its net (6.25 um apart) the centre M7 strap carries up to 0.45 mA over 3.1 um, about 1 mV.
+- Sign-off draws a slice copy's current at the copy's M6 supply pins along its vertical centre line. One M7 pair is centred on that line in every slice column (the M7 pitch is a tenth of the slice pitch), so each of the copy's 43 VDD and 44 VSS supply straps (26 at the slice's regular pitch and the rest over the node banks) takes about 0.5 mA through a 21-cut stack (0.39 ohm) 0.35 um from the line, about 0.4 mV with the M6 piece. Between two M8 straps of its net (6.25 um apart) the centre M7 strap carries up to 0.5 mA over 3.1 um, about 1 mV.
 - The band's cells draw 35 mW over the band, fed by M7 at 10.1 um and M6 at 5.4 um, and the hub in the centre channel is the densest of them. We expect about 1 to 2 mV there.
 
-That is about 4 to 5 mV a rail (0.6 to 0.7%) against the top's 13.4 mV.
+That is about 4 to 5 mV a rail against the top's 13.4 mV, on a uniform bump lattice.
+The load is not uniform, since most of a slice copy's straps lie at its node banks, at the die's north and south ends, about 30 um beyond the last bump row.
+A mesh model with the real load places gives about 5 mV at the bank ends of the corner slices and 3 to 3.6 mV in the band, so we expect about 5 to 6 mV (0.7 to 0.9%), worst at the corner slices' ends or in the hub.
+Doubling the slices' logic power, in case the power virus runs the banks harder than the workload, would give about 9 mV.
 The first grid, a pair of 1.6 um straps under each bump row and column, had a share of 3.2% and 12.5 ohm/sq a net, so its spreading term alone was about 20 mV.
 Its sign-off figure of 134 mV on VDD came from the feed, not the mesh (see the record of the top's IR cause in runs/).
 
@@ -319,7 +376,8 @@ A bump's pad contacts every M9 strap of its net that lies wholly under the 16 um
 Every bump has two straps of its own net under its pad, which gives 14 points a bump and 392 a rail.
 
 The hot spots are judged at 1.25 times the workload power: the top's drop at a slice copy's pins plus the slice's own drop at its node banks, node-step decoders and the clock buffers beside them must stay within 21 mV a rail.
-With about 6 mV from the top and 2.4 mV from the slice at 1.25 times, we expect about 10 mV.
+Sign-off gives each slice copy one node at its centre, so the hot-spot check takes the worse of that node and the top's cells within 10 um of the copy, which covers the copy's ends.
+With about 7 mV from the top and 2.4 mV from the slice at 1.25 times, we expect about 10 mV.
 
 Test
 ----
