@@ -21,17 +21,19 @@ module fakeram7_256x32 (
   input                   ce_in;
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
-  reg [BITS-1:0] stuck_ones;    // OR-ed into reads of word 5
+  reg [BITS-1:0] stuck_zeros;   // cleared in reads of word 5
   reg [31:0]     stuck_mask;
   integer        j;
 
   // FAULT INJECTION
+  // The result bank's fault is stuck at 0, unlike the other two kinds, so
+  // that each polarity is seen by March C- in some bank.
   initial begin
-    stuck_ones = {BITS{1'b0}};
+    stuck_zeros = {BITS{1'b0}};
     stuck_mask = 32'd0;
     if ($value$plusargs("sram_stuck=%h", stuck_mask)) begin
       if ((stuck_mask & 32'd2) != 32'd0)
-        stuck_ones[3] = 1'b1;
+        stuck_zeros[3] = 1'b1;
     end
   end
 
@@ -51,7 +53,7 @@ module fakeram7_256x32 (
         if (we_in)
           mem[addr_in] <= wd_in;
         if (addr_in == 5)
-          rd_out <= mem[addr_in] | stuck_ones;
+          rd_out <= mem[addr_in] & ~stuck_zeros;
         else
           rd_out <= mem[addr_in];
       end
