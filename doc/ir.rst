@@ -1,7 +1,7 @@
 Static IR drop
 ==============
 
-These notes give the power and the static IR drop of both levels on the power virus, which is the bench's workload run, as the release run of commit e1d4ec5 measured them (runs/release-1.rst).
+These notes give the power and the static IR drop of both levels on the power virus, which is the bench's workload run, as the release run of commit b8fd4cb measured them (runs/release-2.rst).
 The specification's Power section derives the grids and the limits.
 Every figure that includes the SRAMs rests on the specification's fixed SRAM power estimates and is an estimate.
 Power is at the typical corner, as sign-off computes it, and with the SRAMs at 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank.

@@ -159,3 +159,73 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - see record
      - 44,422 cells, 72.7%
      - lpm_engine-signoff-3.rst
+   * - top with the reworked grid, power and ir only
+     - top
+     - GDS, power and ir pass
+     - +41.8 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0 (121 edges over adjusted capacity, free tracks on all)
+     - 0
+     - -
+     - lpm_engine-ir-2.rst
+   * - top with the reworked grid, layout checks only
+     - top
+     - GDS, 14 layout checks pass
+     - +34.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - -
+     - lpm_engine-ir-2.rst
+   * - netlist simulations on the final netlists
+     - both
+     - checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - netlist-sims-1.rst
+   * - hand-off views, first build
+     - both
+     - views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views-1.rst
+   * - release run 1, make signoff on e1d4ec5 from a clean checkout
+     - both
+     - GDS, SIGNOFF PASS at both levels
+     - +38.5 and +34.4
+     - 0
+     - +11.2 and +6.5
+     - 0
+     - 0
+     - 22,307 and 44,016 cells
+     - release-1.rst
+   * - mutant survivors, better tests
+     - both
+     - bench groups
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-1.rst
+   * - release run 2, make signoff on b8fd4cb from a clean checkout, then the release bars
+     - both
+     - GDS, SIGNOFF PASS at both levels
+     - +38.5 and +34.4
+     - 0
+     - +11.2 and +6.5
+     - 0
+     - 0
+     - 22,307 and 44,016 cells
+     - release-2.rst

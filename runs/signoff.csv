@@ -4,19 +4,19 @@ lpm_engine,bench_random_lookups_per_kcycle,1750.5
 lpm_engine,bench_redirect_lookups_per_kcycle,1998
 lpm_engine,bench_workload_window_end_ns,9588.2
 lpm_engine,bench_workload_window_start_ns,7813.1
-lpm_engine,cell_area_um2,6836.97
+lpm_engine,cell_area_um2,6796.63
 lpm_engine,core_area_um2,150841
 lpm_engine,die_area_um2,152526
 lpm_engine,excepted_endpoints,1492
 lpm_engine,exceptions,15
-lpm_engine,hold_slack_ns,0.006772
+lpm_engine,hold_slack_ns,0.006496
 lpm_engine,max_delays_ns,9.8888
 lpm_engine,period_ns,0.8888
-lpm_engine,power_mw,163.557
-lpm_engine,setup_slack_ns,0.023057
+lpm_engine,power_mw,163.284
+lpm_engine,setup_slack_ns,0.03437
 lpm_engine,synth_cells,30337
 lpm_engine,timed_endpoints,45642
-lpm_engine,wire_length_um,980507
+lpm_engine,wire_length_um,979308
 lpm_slice,bench_lookups_per_kcycle,2000
 lpm_slice,bench_random_lookups_per_kcycle,1750.5
 lpm_slice,bench_redirect_lookups_per_kcycle,1998
