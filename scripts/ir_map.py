@@ -181,13 +181,52 @@ def colours(values):
     return np.stack([np.interp(fraction, anchors, RAMP[:, channel]) for channel in range(3)], axis=-1).round().astype(np.uint8)
 
 
+# LABEL FONT
+# Digits and the unit in a 5 x 7 grid, drawn at twice the size.
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    " ": ["00000"] * 7,
+}
+FONT_SCALE = 2
+GLYPH_WIDTH = 6 * FONT_SCALE
+GLYPH_HEIGHT = 7 * FONT_SCALE
+
+
+def text_width(text):
+    return len(text) * GLYPH_WIDTH - FONT_SCALE
+
+
+def draw_text(target, text, left, top, colour):
+    for index, character in enumerate(text):
+        if character not in GLYPHS:
+            fail(f"no glyph for {character!r} in the scale's label {text!r}")
+        mask = np.array([[bit == "1" for bit in line] for line in GLYPHS[character]])
+        mask = mask.repeat(FONT_SCALE, axis=0).repeat(FONT_SCALE, axis=1)
+        x0 = left + index * GLYPH_WIDTH
+        region = target[top:top + mask.shape[0], x0:x0 + mask.shape[1]]
+        region[mask[:region.shape[0], :region.shape[1]]] = colour
+
+
 # MAP
 map_height = rows * pixels
 image_width = columns * pixels
 gap = 8
 bar_height = 20
 tick_height = 6
-image = np.empty((map_height + gap + bar_height + tick_height + gap, image_width, 3), dtype=np.uint8)
+label_height = GLYPH_HEIGHT + 4
+image = np.empty((map_height + gap + bar_height + tick_height + label_height + gap, image_width, 3), dtype=np.uint8)
 image[:] = BACKGROUND
 
 filled = np.isfinite(worst)
@@ -259,10 +298,28 @@ bar_top = map_height + gap
 ramp = colours(np.linspace(0.0, max_mv, image_width))
 image[bar_top:bar_top + bar_height] = ramp[None, :, :]
 
-step = next(step for step in (1, 2, 5, 10, 20, 50, 100, 200, 500, 1000) if max_mv / step <= 20)
-for mark in np.arange(0.0, max_mv + 1e-9, step):
+# Ticks are labelled in mV, as many as fit side by side, and the unit stands
+# after the last label.
+label_top = bar_top + bar_height + tick_height + 2
+unit = " mV"
+steps = [base * scale for scale in (0.1, 1, 10, 100, 1000) for base in (1, 2, 5)]
+for step in steps:
+    marks = np.arange(0.0, max_mv + 1e-9, step)
+    texts = [f"{mark:g}" for mark in marks]
+    spacing = step / max_mv * (image_width - 1)
+    widest = max(text_width(text) for text in texts)
+    last_room = text_width(texts[-1] + unit) + widest // 2 + GLYPH_WIDTH
+    if len(marks) <= 20 and spacing >= max(widest + 2 * GLYPH_WIDTH, last_room):
+        break
+else:
+    fail(f"no tick step fits a scale of {max_mv:g} mV on {image_width} px")
+for mark, text in zip(marks, texts):
     tick = clip(int(round(mark / max_mv * (image_width - 1))), image_width)
     image[bar_top + bar_height:bar_top + bar_height + tick_height, tick] = TICK
+    label = text + unit if mark == marks[-1] else text
+    left = tick - text_width(text) // 2
+    left = min(max(left, 0), image_width - text_width(label))
+    draw_text(image, label, left, label_top, TICK)
 
 # PNG
 raw = b"".join(b"\x00" + line.tobytes() for line in image)
@@ -286,7 +343,7 @@ except OSError as error:
 outside = int((~inside).sum())
 clipped = int((worst[filled] > max_mv).sum())
 print(f"{args.net} drop map: {args.output}, {image_width} x {image.shape[0]} px")
-print(f"scale: 0 to {max_mv:g} mV, ticks every {step} mV, empty tiles dark grey")
+print(f"scale: 0 to {max_mv:g} mV, ticks labelled every {step:g} mV, empty tiles dark grey")
 print(f"worst drop: {worst_mv:.3f} mV at {names[worst_index]} ({xs[worst_index]:.3f}, {ys[worst_index]:.3f}) um")
 print(f"tile: {tile:.3f} um square, {columns} x {rows} tiles of {pixels} px, {int(filled.sum())} with pins")
 print(f"pins: {int(inside.sum())} inside the die, {outside} outside")
