@@ -281,6 +281,17 @@ count: synth-slice synth-engine
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_engine/1_synth.v --top lpm_engine
 
+# Each level's synthesized cells by RTL unit, flops by name and the rest by
+# the units that their cones feed.
+UNIT_LIBS = $(call corner_libs,TT)
+
+count-units: synth-slice synth-engine $(SLICE_VIEWS)
+	@python3 -B scripts/cells_by_unit.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice --fold \
+	  --liberty $(UNIT_LIBS) $(SRAM_LIBS) --counter scripts/count_cells.py
+	@python3 -B scripts/cells_by_unit.py $(BUILD_ROOT)/lpm_engine/1_synth.v --top lpm_engine --fold \
+	  --liberty $(UNIT_LIBS) $(SRAM_LIBS) $(SLICE_VIEW_DIR)/lpm_slice_typical.lib --counter scripts/count_cells.py
+.PHONY: count-units
+
 # EARLY SIGN-OFF
 # The slice is judged on its placed DEF, the top on its netlist.
 early-slice: $(BUILD_ROOT)/lpm_slice/4_place.odb

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them.
 Each row below is a fault that was shown with a failing case, the fix taken into the plan, and the test or run that covers it.
 Rows R2-1 to R2-3 come from a second reading of the plan, which found them by reasoning alone.
-Rows R3-1 to R3-4 come from a reading of the reworked top power grid (the specification's Power section), with the requirements, by a reviewer who had no part in it, who recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
+Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (the specification's Power section) against the requirements, made apart from the grid's design, which recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
 
 .. list-table::
    :header-rows: 1

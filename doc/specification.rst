@@ -18,22 +18,92 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, synthesized
+     - Cells, routed
      - SRAMs
    * - Walker slice, hardened partition
      - ``lpm_slice``
      - 8, ``u_slice0`` to ``u_slice7``
-     - 24,000 each
+     - 18,100 each
+     - 22,300 each
      - 6 each
    * - Engine top
      - ``lpm_engine``
      - 1
-     - 17,000 of its own
+     - 30,300 of its own
+     - 44,000 of its own
      - none
 
 The slice is hardened once and placed eight times.
 Slices 0 to 3 form the north row from west to east, and slices 4 to 7 the south row.
 Slice instances are named one by one so that scripts and sign-off find them without escaped names.
+
+Planned sizes
+^^^^^^^^^^^^^
+
+The first estimates were 24,000 cells a slice and 17,000 for the top.
+The sizes above come from synthesis at ``THREADS`` = 18, the top of the accepted range, which gave 18,063 and 30,337 cells (``make count``), and from the routed netlists of the same release, 22,307 and 44,016 with the clock trees, repair buffers and scan.
+The engine holds 222,000 cells in all, against the first estimate of about 210,000 instances.
+``make count-units`` divides each level's synthesized cells among the RTL units, flip-flops by their names and the other cells by the units whose registers their cones feed.
+
+Two effects of the cell library run through both levels.
+The flip-flop that synthesis maps to has only an inverted output, and registers keep their polarity so that the equivalence check can match them, so 6,802 of the top's cells (22%) are inverters that restore it.
+The flip-flops have no enable, so every load enable and select is built from AO and OA cells, 11,013 of the top's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Flip-flops
+     - Cells
+     - What sets the size
+   * - ``u_req_xbar``
+     - 2,896
+     - 8,990
+     - two entries of 96 bits at each request port, a launch register of two 93-bit calls, and for every slice and port a 93-bit skid entry, plus every slice's 93-bit output register
+   * - ``u_redirect``
+     - 2,574
+     - 8,644
+     - two source entries a slice of a 91-bit call with its one-hot target, a sink register a slice, the two row calls of the central arbiter, and two 8-to-1 selectors of 91 bits
+   * - ``u_rsp_merge``
+     - 1,348
+     - 5,616
+     - a 46-bit lane for each slice and port, two entries at each of the four column nodes a port, and two at each root
+   * - ``u_tbl_fanout0`` to ``7``
+     - 1,304
+     - 2,174
+     - 163 flip-flops a slice: table command, address and write data, 64 bits of read data, and the BIST address and data
+   * - ``u_pkt_bus``
+     - 1,026
+     - 2,052
+     - two stages of 513 bits, with one polarity inverter a bit
+   * - ``u_cfg_port``
+     - 461
+     - 2,047
+     - the held access and read word on ``cfg_clk``, and on ``core_clk`` the table command, the reply word, its mask and the read select over eight slices
+   * - ``u_mbist_seq``
+     - 98
+     - 377
+     - 48 fail flags, the March C- address, element and state
+   * - ``u_tap``
+     - 68
+     - 286
+     - controller, instruction register and the 50-bit data register
+   * - ``u_drain``
+     - 19
+     - 72
+     - the 12-bit count of calls in flight
+   * - reset synchronizers, shared and tie cells
+     - 4
+     - 79
+     - two synchronizers, cells that feed several units, and the ties on the scan outputs before stitching
+
+The call paths, the response tree and the packet bus hold 8,844 of the top's 9,798 flip-flops, and their widths follow the request, call, redirect, response and beat formats of the interface specification.
+Three registers are wider than their use: the register port's read mask has 64 flip-flops for three groups of bits, the count of calls in flight has 12 bits where about 9 would do, and the redirect targets are held one-hot.
+Together they are under 300 cells, and the RTL keeps them.
+
+In the slice, the 18 contexts hold 5,350 cells (117 flip-flops each), the four node-bank arbiters and node steps 4,028, the result unit 3,177, the intake 3,025, the table port 568 and the descriptor unit 234.
+A further 1,383 cells feed several of these units, most of them between the node banks and the contexts.
 
 Slice
 -----
@@ -88,7 +158,7 @@ By Little's law a slice at 0.25 lookups a cycle holds about 0.25 x 45 = 11.3 cal
 The node banks run at half load, eight reads over four banks every four cycles.
 
 ``THREADS`` is 18.
-The first synthesis gave 17,063 cells at 16 contexts and 18,351 at 18, about 550 cells and 125 flops a context, so 18, the top of the accepted range of 12 to 18, comes nearest the slice estimate of 24,000 cells.
+The first synthesis gave 17,063 cells at 16 contexts and 18,351 at 18, about 550 cells and 125 flops a context, so 18, the top of the accepted range of 12 to 18, comes nearest the first slice estimate of 24,000 cells.
 The 17 contexts that take requests leave a margin of about 4.5 contexts over the 12.5 that the rated load holds.
 The throughput goal is 125 lookups per 1,000 cycles for each context, and at most 2,000, the two request ports' ceiling, so at 18 contexts it is 2,000.
 
