@@ -302,14 +302,18 @@ early-engine: $(BUILD_ROOT)/lpm_engine/1_synth.v
 
 # BENCH RUNS IN THE SIMULATOR
 # Runs of the engine's bench that CI and sign-off leave out: any run by
-# BENCH_RUN, the long run without the workload's response stall, and the
-# workload with probes that count SRAM and context activity in every slice.
+# BENCH_RUN, the long run without the workload's response stall, the
+# workload with probes that count SRAM and context activity in every slice,
+# and the power virus with those probes and the round-robin checks.
 # BENCH_RTL can name a changed copy of an RTL file.
 BENCH_DIR ?= $(BUILD_ROOT)/bench
 BENCH_RTL ?= $(ENGINE_RTL)
 BENCH_RUN ?= +test=workload
 LONG_CYCLES ?= 20000
-ACTIVITY_PROBE ?= tests/activity_probe.sv
+ACTIVITY_PROBE ?= tests/probe_pkg.sv tests/activity_probe.sv
+ARBITER_PROBE ?= tests/arbiter_probe.sv
+VIRUS_SLICE ?= 0
+VIRUS_PLUSARGS ?=
 
 # $(1) run name, $(2) further files, $(3) plusargs
 define bench_run
@@ -339,7 +343,17 @@ bench-activity:
 	  END { for (slice in sum) printf "activity: node banks of %s read%s a cycle, %.3f on average\n", slice, rates[slice], \
 	  sum[slice] / count[slice] }' $(BENCH_DIR)/activity.log | sort
 
-.PHONY: bench-sim bench-long bench-activity
+# The run fails without the probes' figures, as it does on any error.
+bench-virus:
+	$(call bench_run,virus,$(ACTIVITY_PROBE) $(ARBITER_PROBE),+test=virus +virus_slice=$(VIRUS_SLICE) $(VIRUS_PLUSARGS))
+	@arbiters=$$(grep -c "^arbiter: .*grants a cycle" $(BENCH_DIR)/virus.log); \
+	  [ $$arbiters -eq 6 ] && grep -q "^FIGURE virus_busy_contexts_mean" $(BENCH_DIR)/virus.log \
+	  && [ $$(grep -c "^contexts: virus slice" $(BENCH_DIR)/virus.log) -eq 6 ] \
+	  || { echo "VIRUS FAIL: $$arbiters of 6 arbiter figures or no context figures, log in $(BENCH_DIR)/virus.log"; exit 1; }
+	@grep "^\(FIGURE\|virus:\|full tries:\|arbiter:\|contexts:\|intake:\)" $(BENCH_DIR)/virus.log
+	@grep "^activity: \(node\|result\|descriptor\) bank .*u_slice$(VIRUS_SLICE)\." $(BENCH_DIR)/virus.log | cut -c1-140
+
+.PHONY: bench-sim bench-long bench-activity bench-virus
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -54,6 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=random_slices",
       "+test=maps",
       "+test=tables",

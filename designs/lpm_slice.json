@@ -33,6 +33,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=random_slices",
       "+test=maps",
       "+test=tables",

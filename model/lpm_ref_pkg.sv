@@ -102,6 +102,9 @@ package lpm_ref_pkg;
     bit unknown_read;                      // a word read that was never written
     int deepest_level;                     // deepest node level of any walk so far
     longint node_reads;                    // node words read by all walks so far
+    longint bank_reads [4];                // the same by node bank
+    longint desc_reads;                    // descriptor words read
+    longint result_reads;                  // result words read
     journal_entry_t journal[$];
 
     function new();
@@ -119,6 +122,9 @@ package lpm_ref_pkg;
       unknown_read = 1'b0;
       deepest_level = -1;
       node_reads = 0;
+      bank_reads = '{default: 0};
+      desc_reads = 0;
+      result_reads = 0;
     endfunction
 
     // Every word at 0, as a finished MBIST run leaves them.
@@ -371,6 +377,11 @@ package lpm_ref_pkg;
         if (walk.step == STEP_NODE) begin
           deepest_level = walk.level > deepest_level ? walk.level : deepest_level;
           node_reads++;
+          bank_reads[walk.index % 4]++;
+        end else if (walk.step == STEP_RESULT) begin
+          result_reads++;
+        end else begin
+          desc_reads++;
         end
         case (walk.step)
           STEP_DESC:   word_choices(walk.slice, TABLE_DESC, walk.index, oldest, choices);
