@@ -105,20 +105,57 @@ tapcell -distance 25 \
 # Request, response and the core clock enter at the north edge centre on
 # M7, which passes over the north slices. The packet bus enters on the west
 # edge and leaves on the east edge across the band's height, on M4 and M6.
-# Register port, TAP and scan pins are at the south edge centre on M7.
+# Register port, TAP and test control pins are at the south edge centre on
+# M7, and so are the top's own scan chains.
 set middle [expr {$die_width / 2.0}]
 set north_span 48.0
 set south_span 64.0
 set north_pins [ports_of {req* rsp* core_clk core_rst_n}]
 set west_pins [ports_of {pkt_in_*}]
 set east_pins [ports_of {pkt_out_*}]
-set south_pins [ports_of {cfg_* tck tms tdi tdo trst_n scan_* test_mode}]
+set port_pins [ports_of {cfg_* tck tms tdi tdo trst_n scan_en test_mode}]
 set band_pins [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
+
+# Scan ports of the slices spread along the slice row, so that each lies
+# below its slice's scan pins at the slice's east end and its chain goes up
+# the channel beside them. At the centre they would run sideways in the
+# 4.3 um strip below the slices, which has too few tracks for them.
+set slice_scan_pins {}
+set chain_pins {}
+foreach name [ports_of {scan_in* scan_out*}] {
+  set net [[$block findBTerm $name] getNet]
+  set on_slice 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $slice_master} { set on_slice 1 }
+    }
+  }
+  if {$on_slice} { lappend slice_scan_pins $name } else { lappend chain_pins $name }
+}
+set slice_scan_bits 0
+foreach mterm [$slice_master getMTerms] {
+  if {[string match {scan_in\[*\]} [$mterm getName]]} { incr slice_scan_bits }
+}
+if {[llength $slice_scan_pins] != 2 * [llength $slices] * $slice_scan_bits} {
+  error "[llength $slice_scan_pins] scan ports reach a slice, [expr {2 * [llength $slices] * $slice_scan_bits}] expected"
+}
+set row_west $west_x
+set row_east [expr {$west_x + 3 * $slice_pitch + $slice_width}]
+
+# The top's chains are stitched after the pins are placed, so their ports
+# have no load yet and could land anywhere in their region. A narrow region
+# keeps them around the centre channel, because chain 160 starts at the
+# register port's synchronizer and is the top's tightest path.
+set chain_span 24.0
+set south_pins [concat $port_pins $chain_pins $slice_scan_pins]
 
 set_io_pin_constraint -pin_names $north_pins \
   -region [format "top:%.3f-%.3f" [expr {$middle - $north_span}] [expr {$middle + $north_span}]]
-set_io_pin_constraint -pin_names $south_pins \
+set_io_pin_constraint -pin_names $port_pins \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - $south_span}] [expr {$middle + $south_span}]]
+set_io_pin_constraint -pin_names $chain_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle - $chain_span}] [expr {$middle + $chain_span}]]
+set_io_pin_constraint -pin_names $slice_scan_pins -region [format "bottom:%.3f-%.3f" $row_west $row_east]
 set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
 set_io_pin_constraint -pin_names $east_pins -region right:$band_pins
 
