@@ -18,10 +18,26 @@ lpm_engine,synth_cells,30337
 lpm_engine,timed_endpoints,45642
 lpm_engine,wire_length_um,979308
 lpm_slice,bench_lookups_per_kcycle,2000
-lpm_slice,bench_random_lookups_per_kcycle,1750.5
+lpm_slice,bench_random_lookups_per_kcycle,1743
 lpm_slice,bench_redirect_lookups_per_kcycle,1998
-lpm_slice,bench_workload_window_end_ns,9588.2
-lpm_slice,bench_workload_window_start_ns,7813.1
+lpm_slice,bench_redirect_window_end_ns,15390.4
+lpm_slice,bench_redirect_window_start_ns,14503.3
+lpm_slice,bench_virus_descriptor_reads_per_cycle,0.334
+lpm_slice,bench_virus_latency_bound_cycles,634
+lpm_slice,bench_virus_latency_least_cycles,57
+lpm_slice,bench_virus_latency_most_cycles,114
+lpm_slice,bench_virus_lookups_per_cycle,0.334
+lpm_slice,bench_virus_node_bank0_reads_per_cycle,0.668
+lpm_slice,bench_virus_node_bank1_reads_per_cycle,0.653
+lpm_slice,bench_virus_node_bank2_reads_per_cycle,0.676
+lpm_slice,bench_virus_node_bank3_reads_per_cycle,0.67
+lpm_slice,bench_virus_node_reads_per_bank_cycle,0.667
+lpm_slice,bench_virus_packet_toggles_per_bit_cycle,0.499
+lpm_slice,bench_virus_result_reads_per_cycle,0.334
+lpm_slice,bench_virus_window_end_ns,45366.6
+lpm_slice,bench_virus_window_start_ns,43591.5
+lpm_slice,bench_workload_window_end_ns,47508.4
+lpm_slice,bench_workload_window_start_ns,45733.3
 lpm_slice,cell_area_um2,3485.93
 lpm_slice,core_area_um2,12299
 lpm_slice,die_area_um2,12796.6
@@ -29,7 +45,7 @@ lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,1
 lpm_slice,hold_slack_ns,0.011188
 lpm_slice,period_ns,0.8888
-lpm_slice,power_mw,16.0944
+lpm_slice,power_mw,16.8281
 lpm_slice,setup_slack_ns,0.038536
 lpm_slice,synth_cells,18063
 lpm_slice,timed_endpoints,20546
