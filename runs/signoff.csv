@@ -1,22 +1,38 @@
 name,figure,value
 lpm_engine,bench_lookups_per_kcycle,2000
-lpm_engine,bench_random_lookups_per_kcycle,1750.5
+lpm_engine,bench_random_lookups_per_kcycle,1743
 lpm_engine,bench_redirect_lookups_per_kcycle,1998
-lpm_engine,bench_workload_window_end_ns,9588.2
-lpm_engine,bench_workload_window_start_ns,7813.1
-lpm_engine,cell_area_um2,6796.63
+lpm_engine,bench_redirect_window_end_ns,15390.4
+lpm_engine,bench_redirect_window_start_ns,14503.3
+lpm_engine,bench_virus_descriptor_reads_per_cycle,0.334
+lpm_engine,bench_virus_latency_bound_cycles,634
+lpm_engine,bench_virus_latency_least_cycles,57
+lpm_engine,bench_virus_latency_most_cycles,114
+lpm_engine,bench_virus_lookups_per_cycle,0.334
+lpm_engine,bench_virus_node_bank0_reads_per_cycle,0.668
+lpm_engine,bench_virus_node_bank1_reads_per_cycle,0.653
+lpm_engine,bench_virus_node_bank2_reads_per_cycle,0.676
+lpm_engine,bench_virus_node_bank3_reads_per_cycle,0.67
+lpm_engine,bench_virus_node_reads_per_bank_cycle,0.667
+lpm_engine,bench_virus_packet_toggles_per_bit_cycle,0.499
+lpm_engine,bench_virus_result_reads_per_cycle,0.334
+lpm_engine,bench_virus_window_end_ns,45366.6
+lpm_engine,bench_virus_window_start_ns,43591.5
+lpm_engine,bench_workload_window_end_ns,47508.4
+lpm_engine,bench_workload_window_start_ns,45733.3
+lpm_engine,cell_area_um2,6963.15
 lpm_engine,core_area_um2,150841
 lpm_engine,die_area_um2,152526
 lpm_engine,excepted_endpoints,1492
 lpm_engine,exceptions,15
-lpm_engine,hold_slack_ns,0.006496
+lpm_engine,hold_slack_ns,0.008925
 lpm_engine,max_delays_ns,9.8888
 lpm_engine,period_ns,0.8888
-lpm_engine,power_mw,163.284
-lpm_engine,setup_slack_ns,0.03437
+lpm_engine,power_mw,169.789
+lpm_engine,setup_slack_ns,0.040521
 lpm_engine,synth_cells,30337
 lpm_engine,timed_endpoints,45642
-lpm_engine,wire_length_um,979308
+lpm_engine,wire_length_um,976609
 lpm_slice,bench_lookups_per_kcycle,2000
 lpm_slice,bench_random_lookups_per_kcycle,1743
 lpm_slice,bench_redirect_lookups_per_kcycle,1998
