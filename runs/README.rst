@@ -229,3 +229,93 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 22,307 and 44,016 cells
      - release-2.rst
+   * - power virus on ``u_slice0``, full tries, simulator and Verilator
+     - slice
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-virus-2.rst
+   * - workload and long runs on the full tries
+     - both
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-long-2.rst
+   * - bank-arbiter survivors under the virus, round-robin probe
+     - both
+     - bench groups
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-2.rst
+   * - slice sign-off with the virus as its power run, record not yet renewed
+     - slice
+     - GDS, SIGNOFF FAIL on the record check only
+     - +38.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - -
+     - release-3.rst
+   * - south pin placement, eight arrangements, the fix with layout checks
+     - top
+     - GDS, 7 layout checks pass
+     - +40.5
+     - 0
+     - +8.9
+     - 2 (11 edges over adjusted capacity)
+     - 0
+     - -
+     - lpm_engine-pins-1.rst
+   * - overflow trials after the pin fix, clock-net rule and blockages
+     - top
+     - global route
+     - +4.7 to +14.4 (global route)
+     - -
+     - +4.7 to +7.3 (global route)
+     - 0 (31 to 44 edges over adjusted capacity)
+     - -
+     - -
+     - lpm_engine-overflow-1.rst
+   * - top power and IR with redirects at full rate
+     - top
+     - power and ir pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-3.rst
+   * - release run 3, first try, stopped when memory ran out beside other sign-off runs
+     - both
+     - slice SIGNOFF PASS, top sign-off killed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-3.rst
+   * - release run 3 (release 1.1), make signoff on 1c21222 from a clean checkout, then the release bars
+     - both
+     - GDS, SIGNOFF PASS at both levels
+     - +38.5 and +40.5
+     - 0
+     - +11.2 and +8.9
+     - 2 (11 edges over adjusted capacity)
+     - 0
+     - 22,307 and 44,112 cells
+     - release-3.rst

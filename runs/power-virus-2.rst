@@ -254,5 +254,5 @@ Weaknesses and what was not covered
 - The descriptor arbiter never has two requesters in the virus, because the intake allocates one context a cycle and a plain lookup reads one descriptor. Its order is exercised only with ``+virus_outer``.
 - The latency bound at the pins is loose. It cannot see mutants 21 and 5, which only the arbiter probe catches (runs/mutants-2.rst).
 - Busy contexts, the per-state figures and the round-robin checks come from probes that only the simulator runs. Sign-off's bench sees none of them.
-- Sign-off's power still takes the workload run and its window. The virus window figures are printed for it, but the sign-off configuration was not changed here.
+- Sign-off's power still took the workload run and its window at the time of these runs. The slice's sign-off configuration was changed afterwards to take the virus window, and its figures are in runs/release-3.rst.
 - Not run: the virus on the netlists, 64-bit keys, and the virus in the other slices apart from slice 5 for mutant 5.
