@@ -5,6 +5,7 @@ The plan was reviewed before design work by reading the requirements and the pla
 Each row below is a fault that was shown with a failing case, the fix taken into the plan, and the test or run that covers it.
 Rows R2-1 to R2-3 come from a second reading of the plan, which found them by reasoning alone.
 Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (the specification's Power section) against the requirements, made apart from the grid's design, which recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
+Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requirements' power virus, size estimates and routing goals.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +116,33 @@ Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (t
      - minor
      - The specification's power-virus section states the measured bank read rate and why the ports' ceiling bounds it; with the slices' logic power doubled the mesh model still gives about 9 mV against 13.4 mV.
      - Bench run ``make bench-activity`` (runs/power-virus-1.rst).
+   * - R4-1
+     - Sign-off's power came from the workload run at the request ports' ceiling: node banks at 0.50 reads a bank and cycle, about 12 of 18 contexts busy, and a trie of 113 of the 1,024 node words. The requirements' power virus drives every context back to back into full tries, so the slice's power and both levels' IR could be understated.
+     - serious
+     - A virus run in which every call homes on ``u_slice0``, both ports offer a call every cycle and the packet bus carries random data, on full tries in every slice. The slice's sign-off power takes that run, and the top counts each copy at it, so the top's figure bounds any traffic that the ports can carry. The specification derives the expected rates.
+     - Bench run ``test=virus`` in the slice's sign-off bench (FIGURE lines for every rate), the slice's power and ir checks, ``make check-level-power``, ``make check-ir-hotspots`` (runs/power-virus-2.rst).
+   * - R4-2
+     - The workload ran on a trie whose 16 nodes of a level were one word, so the response data and the top's own activity were not those of real tables.
+     - minor
+     - The workload run and the long run use the full tries of R4-1 in every slice, with the same window and goal.
+     - Bench runs ``test=workload`` and ``make bench-long`` (runs/bench-long-2.rst).
+   * - R4-3
+     - Two bank-arbiter mutants (21 and 5) survived because no test bounded how long a context waits for its bank.
+     - minor
+     - The specification bounds a call's latency at 634 cycles from the round-robin rule, the virus run checks every call against it, and ``make bench-virus`` checks the rule on every grant of every arbiter.
+     - ``make bench-virus`` kills both mutants, with the virus on ``u_slice0`` for mutant 21 and on ``u_slice5`` for mutant 5. Both still survive sign-off's mutant draw, whose bench has no arbiter probe (runs/mutants-2.rst).
+   * - R4-4
+     - The specification planned 24,000 cells a slice and 17,000 for the top, while synthesis gives 18,063 and 30,337 at ``THREADS`` 18.
+     - minor
+     - The Levels table now plans 18,100 and 30,300 cells, and a subsection accounts for the top's cells unit by unit.
+     - ``make count-units``; bad case ``tests/cases/cells_by_unit_floating.txt`` (a cell on floating nets) fails it.
+   * - R4-5
+     - The top's global route left 121 gcell edges over their adjusted capacity in the strip below the south slices, where 548 pins in the middle 128 um of the south edge ran sideways to the channels.
+     - minor
+     - The slices' scan ports spread along the slice row under each column's scan pins, and the top's own chain ports stay within 24 um of the centre. The floorplan stops unless exactly 320 scan ports reach a slice.
+     - The top's route log and congestion report, and its sign-off (runs/lpm_engine-pins-1.rst). The strip below the south slices is free of overflow, but 11 edges elsewhere stay over capacity by one track after repair, which is open (runs/lpm_engine-overflow-1.rst).
+   * - R4-6
+     - The top's VDD drop map had ticks on its colour scale but no values.
+     - minor
+     - ``make picture-ir`` labels the scale in mV.
+     - The map in doc/ir.rst, drawn from the release run.

@@ -317,7 +317,8 @@ The hub at the centre holds the port registers, the redirect arbiter, the final 
 The packet bus runs straight along the band, with stage 1 a quarter of the die width from the west edge and stage 2 at three quarters, so that the pin-to-stage, stage-to-stage and stage-to-pin segments get time in proportion to their length.
 
 Request and response pins sit at the north edge centre and reach the hub through the centre channel or on M7 over the north slices.
-Register port, TAP and scan pins sit at the south edge centre.
+Register port, TAP and test control pins sit in the middle 128 um of the south edge, and the top's own scan chains within 24 um of its centre.
+The slices' scan ports spread along the south edge, each column's under that column's scan pins at the slice's east end, so that their chains climb the channel beside them rather than run sideways in the narrow strip below the south slices.
 Routing uses M1 to M7, and M8 and M9 carry power only.
 
 Power
@@ -335,56 +336,72 @@ The build writes run-time copies of the three fakeram Liberty files without powe
 Power virus
 ^^^^^^^^^^^
 
-The power virus is the bench's workload run, and sign-off takes power from the run's measured window of 2,000 cycles.
-Both request ports offer a random 32-bit lookup every cycle, spread so that each slice receives one call every 4 cycles, and the packet bus carries a valid beat of random data every cycle.
-The tables hold one trie of eight levels whose nodes have every external bit set, so every key walks all eight levels and hits at a leaf.
-Request ready stays high through the window, and the engine answers 2,000 lookups per 1,000 cycles.
+The requirements' power virus has every thread of every slice issuing back-to-back random 32-bit lookups into full tries, with random data on the packet bus in every cycle, and they expect the 32 node banks to read at near full rate.
+The two request ports cannot do that for all eight slices at once.
+They carry two lookups a cycle, 0.25 a slice under an even spread, while a saturated slice walks about 0.33.
+One slice can be saturated, though, when every call homes on it, so each level is measured at the worst case of its own that the ports can reach.
 
-The two request ports' ceiling sets the rate of everything inside.
-A slice at 0.25 lookups a cycle makes 2 node reads a cycle over its four node banks, which is 0.5 reads a bank and cycle, half the full rate.
-The root node stands at address 0 in bank 0, so bank 0 takes the root read of every walk and a quarter of the other seven reads, 2.75 of the 8.
-The result and descriptor banks make one read a lookup.
-The workload run prints the packet bus figure, and ``make bench-activity`` repeats the run with probes that count the reads at every SRAM's pins and the busy contexts of every slice.
+- The slice's power comes from the bench run ``virus``. Every call homes on ``u_slice0``, both request ports offer a call in every cycle, keys are random 32-bit values, the packet bus carries fresh random data in every cycle, and sign-off takes the run's window of 2,000 cycles after a ramp of 600.
+- The top's power comes from the workload run, which holds both request ports, both response ports and the packet bus at their ceiling, and each slice copy counts with the power of the slice's virus run.
+
+No traffic through the ports can drive a slice harder than its own contexts allow, and the workload keeps the top's ports and packet bus at their ceiling, so the top's figure bounds any traffic that the ports can carry, with the redirect path as the one exception noted below.
+
+Every slice holds the same full tries, written by broadcast.
+Sixteen LPM maps have their roots at node words 0 to 15, and levels 1 to 7 each take a block of 144 node words whose nodes have every external bit set, with child arrays that overlap so that every word is some node's child.
+All 1,024 node words are distinct and reached, every key walks eight levels and ends at a leaf, the 256 result words hold distinct values, and the descriptor bank holds the 16 maps, 8 outer maps and their 40 slot words.
+The bench checks the image before loading it.
+
+Expected rates
+""""""""""""""
+
+- 17 of the 18 contexts carry lookups, since one is kept for redirected calls.
+- A lookup makes one descriptor read, eight node reads and one result read.
+- Without a conflict a context holds a call for 3 cycles of descriptor read, 5 cycles for each of the eight levels and 1 cycle for the result grant, 44 cycles in all.
+- That caps the slice at 17 / 44 = 0.386 lookups a cycle, and the node banks at 8 x 0.386 / 4 = 0.77 reads a bank and cycle.
+- At that load two contexts often want one bank. A slotted queue at a load of 0.67 waits about 0.67 / (2 x 0.33) = 1 cycle, and the closed population of 17 contexts holds it lower. The context probe measured 0.71 cycles a level, so a walk takes 3 + 8 x 5.71 + 1.14 = 49.8 cycles with the result grant's wait.
+- With 16.7 busy contexts that gives 16.7 / 49.8 = 0.335 lookups a cycle and 0.67 node reads a bank and cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, in the window
+   * - Figure, in the virus window of ``u_slice0``
      - Expected
-     - Measured, all eight slices
-   * - node bank 0, reads a cycle
-     - 0.69
-     - 0.67 to 0.71
-   * - node banks 1 to 3, reads a cycle
-     - 0.44
-     - 0.41 to 0.47
-   * - node banks of a slice, reads a bank and cycle
-     - 0.50
-     - 0.50
+     - Measured, sign-off's bench
+   * - lookups a cycle
+     - 0.386 without conflicts, 0.335 with them
+     - 0.334
+   * - node banks, reads a bank and cycle
+     - 0.77 without conflicts, 0.67 with them
+     - 0.667 (0.653 to 0.676)
    * - result bank, reads a cycle
-     - 0.25
-     - 0.25
+     - as lookups
+     - 0.334
    * - descriptor bank, reads a cycle
-     - 0.25
-     - 0.25
-   * - busy contexts of 18
-     - 11.3 to 12.5
-     - 11.5 to 11.7
+     - as lookups
+     - 0.334
+   * - busy contexts of 18, mean and least
+     - 17, all that take requests
+     - 16.7 and 16 (simulator probe)
    * - packet bus input, share of the 512 data bits that toggle a cycle
      - 0.50
      - 0.50
+   * - call latency at the pins
+     - at most 634 cycles
+     - 57 to 114 cycles
 
-The run falls short of the requirement's power virus in three ways.
+The latency bound follows from round robin.
+While a context requests a bank, every other busy context is granted that bank at most once before it, so it waits at most 16 cycles in each of a walk's 10 arbitrations, and a walk lasts at most 46 + 160 = 206 cycles.
+A call at acceptance has at most 17 calls ahead of it on the way to the slice, so it waits at most two walks for a context, and with 16 cycles of path through the top the bound is 3 x 206 + 16 = 634 cycles.
+The bound is loose, and a grant order that is only unfair stays inside it, so ``make bench-virus`` also checks the round-robin rule itself on every grant of every arbiter, with probes that sign-off's bench does not have.
 
-- Not every context issues back to back. About 6.4 of the 18 contexts of a slice wait, because the ports deliver 0.25 calls a cycle to each slice, and no traffic through the ports can keep them all busy with 32-bit lookups.
-- The requirement expects the 32 node banks to read at near full rate. The ports' ceiling holds them at half rate, and at 0.7 in the busiest bank.
-- The trie is full in depth but not in content. It fills 113 of the 1,024 node words, and the 16 nodes of a level are the same word, so a read word differs from the bank's previous read in about a tenth of its bits. A trie of distinct nodes would drive the node-step decoders harder.
+The workload keeps its spread and its goal on the same tries: 2,000 lookups per 1,000 cycles with request ready high through the window, the node banks at 0.47 to 0.53 reads a bank and cycle, and about 11.6 of 18 contexts busy in every slice.
 
-Sign-off takes the SRAM power from the fixed estimates of 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice, whatever the activity.
-The half-rate banks therefore do not lower it.
-The estimates give no read rate.
-If they are full-rate figures, as the requirement's expectation of near-full-rate reading suggests, and the power follows the read rate, the node banks draw about half of their 6.0 mW at the virus, and the IR figures built on the estimates hold about 3 mW a slice of margin, a fifth of the slice's 16.1 mW at the workload.
-If they are figures at the virus's own rate, they stand as they are.
+What the virus still leaves short of the requirements' wording:
+
+- The node banks read at 0.67 of the full rate, not near it. The slice's contexts are the limit, not the ports or the intake: a request waits in every cycle of the window, and only the reserved context is ever free. Full rate would need about 25 busy contexts, above the accepted range of ``THREADS``.
+- Only one slice runs at the virus at a time. The top counts all eight copies at that power, which no traffic through the ports can reach.
+- The workload leaves the redirect path idle. With the maps run's outer-map calls at full rate, the top's own cells draw 39.94 mW against 35.16 mW in the workload, and the top's drop is 5.64 mV on VDD and 6.25 mV on VSS against 5.92 mV and 6.17 mV (Static IR drop notes, doc/ir.rst, section Redirects at full rate). Sign-off keeps the workload for the top.
+- Sign-off takes the SRAM power from the fixed estimates of 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice, whatever the read rate. If they are full-rate figures, the node banks at 0.67 of full rate draw about two thirds of their 6.0 mW, and the IR figures hold that difference as margin.
 
 Top grid
 ^^^^^^^^
