@@ -115,7 +115,7 @@ Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requi
      - The requirements' power virus keeps the node banks reading at near full rate, while two requests a cycle hold the 32 banks at no more than half rate, and the IR power comes from that run.
      - minor
      - The specification's power-virus section states the measured bank read rate and why the ports' ceiling bounds it; with the slices' logic power doubled the mesh model still gives about 9 mV against 13.4 mV.
-     - Bench run ``make bench-activity`` (runs/power-virus-1.rst).
+     - Bench run ``make bench-activity`` (runs/power-virus-1.rst). Release 1.1 replaces the workload with the virus run of R4-1 as the slice's sign-off power.
    * - R4-1
      - Sign-off's power came from the workload run at the request ports' ceiling: node banks at 0.50 reads a bank and cycle, about 12 of 18 contexts busy, and a trie of 113 of the 1,024 node words. The requirements' power virus drives every context back to back into full tries, so the slice's power and both levels' IR could be understated.
      - serious
