@@ -82,24 +82,30 @@ $(LIB_DIR)/stamps/%.sum: FORCE
 $(LIB_DIR)/%.lib: $(LIB_DIR)/stamps/%.sum
 	python3 scripts/strip_liberty_power.py $(KIT_LIB)/$*.lib $@
 
+# SYNTHESIS RULES
+# $(1) block, $(2) build folder, $(3) RTL, $(4) black boxes, $(5) resets
+define synth_rules
+$(2)/stamps/synth.sum: FORCE $(SRAM_LIBS)
+	@$$(stamp) $$@ --setting "$$(call synth_command,$(2)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(5) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
+	  $(3) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS)
+
+$(2)/1_synth.v: $(2)/stamps/synth.sum
+	@mkdir -p $(2)/logs $(2)/reports
+	@rm -rf $$@ $(2)/synth_stages $(2)/reports/synth_record.json
+	@echo "synthesis of $(1), log in $(2)/logs/synth.log"
+	@BLOCK=$(1) BUILD=$(2) THREADS_SYN=$(THREADS_SYN) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NEEDED_ARMS=$(SYNTH_NEEDED_ARMS) \
+	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(5)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_LEFS="$$(LEFS)" \
+	  VT_SUFFIXES="$$(VT_SUFFIXES)" PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(call synth_command,$(2)) > $(2)/logs/synth.log 2>&1 \
+	  || { tail -20 $(2)/logs/synth.log; exit 1; }
+	@cp constraints/$(1).sdc $(2)/1_synth.sdc
+	@python3 scripts/count_cells.py $$@ --top $(1) | tee $(2)/reports/synth_count.txt
+endef
+
 # BLOCK RULES
 # $(1) block, $(2) short name, $(3) RTL, $(4) black boxes, $(5) clocks, $(6) resets
 define block_rules
-$(BUILD_ROOT)/$(1)/stamps/synth.sum: FORCE $(SRAM_LIBS)
-	@$$(stamp) $$@ --setting "$$(call synth_command,$(BUILD_ROOT)/$(1)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(6) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
-	  $(3) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS)
-
-$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/stamps/synth.sum
-	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
-	@rm -rf $$@ $(BUILD_ROOT)/$(1)/synth_stages $(BUILD_ROOT)/$(1)/reports/synth_record.json
-	@echo "synthesis of $(1), log in $(BUILD_ROOT)/$(1)/logs/synth.log"
-	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS_SYN=$(THREADS_SYN) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NEEDED_ARMS=$(SYNTH_NEEDED_ARMS) \
-	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(6)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_LEFS="$$(LEFS)" \
-	  VT_SUFFIXES="$$(VT_SUFFIXES)" PLATFORM_DIR=$$(PLATFORM_DIR) \
-	  $$(call synth_command,$(BUILD_ROOT)/$(1)) > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 \
-	  || { tail -20 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; }
-	@cp constraints/$(1).sdc $(BUILD_ROOT)/$(1)/1_synth.sdc
-	@python3 scripts/count_cells.py $$@ --top $(1) | tee $(BUILD_ROOT)/$(1)/reports/synth_count.txt
+$(call synth_rules,$(1),$(BUILD_ROOT)/$(1),$(3),$(4),$(6))
 
 synth-$(2): $(BUILD_ROOT)/$(1)/1_synth.v
 
@@ -161,7 +167,9 @@ SLICE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_slice/views
 SLICE_VIEWS = $(SLICE_VIEW_DIR)/lpm_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEW_DIR)/lpm_slice_$(corner).lib)
 
 $(eval $(call block_rules,lpm_slice,slice,$(SLICE_RTL),,core_clk,core_rst_n))
-$(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),lpm_slice,core_clk cfg_clk tck,core_rst_n cfg_rst_n trst_n))
+ENGINE_BLACKBOXES = lpm_slice
+ENGINE_RESETS = core_rst_n cfg_rst_n trst_n
+$(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),$(ENGINE_BLACKBOXES),core_clk cfg_clk tck,$(ENGINE_RESETS)))
 
 # SLICE VIEWS
 # Each corner's Liberty comes from a session of its own, because with
@@ -241,6 +249,47 @@ $(ENGINE_VIEWS) &: $(BUILD_ROOT)/lpm_engine/stamps/views.sum
 
 views-engine: $(ENGINE_VIEWS)
 .PHONY: views-engine
+
+# REVISION ECO
+# The revision is a metal change of the base's final top. Its sources are a
+# copy of rtl/, model/, tb/ and the interface note with every patch in eco/
+# applied in name order, and the copy is synthesized as the base top is.
+# A patch that does not apply exactly, or was applied already, stops the
+# step and removes the copy, so that nothing runs on a partly patched one.
+ECO_BUILD = $(BUILD_ROOT)/lpm_engine-eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_ORIGINALS = $(shell find rtl model tb -type f | LC_ALL=C sort) doc/interface.rst
+ECO_RTL = $(ENGINE_RTL:%=$(ECO_SOURCE)/%)
+
+$(ECO_BUILD)/stamps/source.sum: FORCE
+	@$(stamp) $@ $(ECO_PATCHES) $(ECO_ORIGINALS)
+
+$(ECO_SOURCE)/patches.txt: $(ECO_BUILD)/stamps/source.sum
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)/doc $(ECO_BUILD)/logs
+	@cp -r rtl model tb $(ECO_SOURCE)/
+	@cp doc/interface.rst $(ECO_SOURCE)/doc/
+	@: > $(ECO_BUILD)/logs/patch.log
+	@for file in $(ECO_PATCHES); do \
+	  echo "patch $$file, log in $(ECO_BUILD)/logs/patch.log"; \
+	  echo "$$file" >> $(ECO_BUILD)/logs/patch.log; \
+	  patch -d $(ECO_SOURCE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$file >> $(ECO_BUILD)/logs/patch.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/patch.log; echo "ECO PATCH FAIL: $$file does not apply"; rm -rf $(ECO_SOURCE); exit 1; }; \
+	done
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
+$(eval $(call synth_rules,lpm_engine,$(ECO_BUILD),$(ECO_RTL),$(ENGINE_BLACKBOXES),$(ENGINE_RESETS)))
+$(ECO_BUILD)/stamps/synth.sum: $(ECO_SOURCE)/patches.txt
+
+source-engine-eco: $(ECO_SOURCE)/patches.txt
+
+synth-engine-eco: $(ECO_BUILD)/1_synth.v
+
+bench-engine-eco: $(ECO_SOURCE)/patches.txt $(SRAM_LIBS)
+	signoff run $(SIGNOFF_DIR)/lpm_engine-eco.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_engine-eco.bench
+.PHONY: source-engine-eco synth-engine-eco bench-engine-eco
 
 # PICTURE
 # The router draws no picture, so the open viewer draws the routed top.

@@ -32,6 +32,17 @@ bench_slice=$!
 step bench-engine make bench-engine &
 bench_engine=$!
 
+# REVISION ECO
+# The eco/ patches are applied to a copy, and its configuration's lock,
+# design and bench run beside the base benches.
+bench_eco=
+if step source-engine-eco make source-engine-eco; then
+  step bench-engine-eco make bench-engine-eco &
+  bench_eco=$!
+else
+  skipped bench-engine-eco "the eco/ patches did not apply"
+fi
+
 # SLICE TO GLOBAL PLACEMENT
 if step place-slice make place-slice; then
   step check-placed-slice make check-placed-slice
@@ -53,6 +64,7 @@ fi
 
 wait $bench_slice
 wait $bench_engine
+[[ -z $bench_eco ]] || wait $bench_eco
 
 echo
 cat "$summary"
