@@ -319,3 +319,43 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 22,307 and 44,112 cells
      - release-3.rst
+   * - overflow trials at the hub and the slices' clock pins, seeds 1 to 3
+     - top
+     - global route
+     - -38.7 to +12.6 (global route)
+     - -
+     - +2.9 to +9.5 (global route)
+     - 0 to 2 (3 to 44 edges over adjusted capacity)
+     - -
+     - -
+     - lpm_engine-overflow-2.rst
+   * - slice with ``core_clk`` moved 0.63 um clear of the top's M7 pair, flow's own finish reports
+     - slice
+     - GDS and views
+     - +22.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 6,809 um2
+     - lpm_engine-overflow-2.rst
+   * - overflow trials with the moved clock pin and channel mouth blockages, seeds 1 to 3
+     - top
+     - global route
+     - -50.8 to +8.7 (global route)
+     - -
+     - +3.5 to +9.3 (global route)
+     - 0 to 2 (5 to 97 edges over adjusted capacity)
+     - -
+     - -
+     - lpm_engine-overflow-2.rst
+   * - top on the slice with the moved clock pin, seed 1, ``make gds-engine``
+     - top
+     - GDS
+     - +5.0
+     - 0
+     - +9.8
+     - 0 (97 edges over adjusted capacity)
+     - 0
+     - 111,151 um2
+     - lpm_engine-overflow-2.rst

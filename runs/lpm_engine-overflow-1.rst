@@ -8,7 +8,7 @@ Neither cleared the overflow, so the flow is unchanged.
 
 Every trial ran the place and tree stages from the standing ``3_pdn.odb``, then the route stage's two global routes and its repair, with the first report kept apart.
 Detailed routing was left out.
-The standing flow, run the same way, gave the same markers and GRT-9014 counts as ``make gds-engine``.
+The standing flow, run the same way, gave the same markers and the same count of edges with more wires than free tracks as ``make gds-engine``.
 
 Causes
 ------
@@ -35,7 +35,7 @@ Trials
 To see how much of the count is chance, we ran the standing flow and the default-rule trial with seed 2 for global placement.
 The standing flow gave 12 and 8 markers, and the trial 40 and 42.
 So the trial's higher count is not chance, but we have not found why 8 short clock nets change about 30 markers elsewhere.
-Note that every trial ended with no GRT-9014 warning, so its markers are over the adjusted capacity with free tracks left, while the standing flow has 1 and 2 edges with more wires than free tracks.
+Note that no trial ended with an edge that had more wires than free tracks, so its markers are over the adjusted capacity with free tracks left, while the standing flow has 1 and 2 edges with more wires than free tracks.
 Nothing was taken through the finish stage.
 
 .. list-table::
@@ -44,7 +44,7 @@ Nothing was taken through the finish stage.
    * - Run
      - Markers, first pass
      - Markers, after repair
-     - GRT-9014, first / after
+     - Edges over free tracks, first / after
      - Setup at global route
      - Hold at global route
    * - standing flow

@@ -1,7 +1,7 @@
 Slice detailed route: spacing at the macros
 ===========================================
 
-The first detailed route of the slice ended with six violations that the router could not clear (DRT-9910, "this layout does not close").
+The first detailed route of the slice ended with six violations that the router could not clear.
 Global routing had passed with 2 gcell edges over their adjusted capacity and free tracks on both.
 
 ::

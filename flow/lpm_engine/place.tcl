@@ -59,9 +59,13 @@ foreach {stage pattern fraction} {1 *pkt_bus*stage1_* 0.25 2 *pkt_bus*stage2_* 0
 # A first pass without timing places the pins again for the cells'
 # positions, and the timing-driven pass then starts from there.
 set density 0.55
-global_placement -skip_io -density $density
+# The seed stays fixed so that runs repeat. Trials set PLACE_SEED to see
+# how far a result rests on the draw, and the flow never sets it.
+set seed 1
+if {[info exists ::env(PLACE_SEED)]} { set seed $::env(PLACE_SEED) }
+global_placement -skip_io -density $density -random_seed $seed
 place_pins -hor_layers {M4 M6} -ver_layers M7
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -random_seed $seed
 
 # SCAN CHAINS
 # The top's own chains take the scan bits above the slices' (bits 160 and
