@@ -145,7 +145,7 @@ endef
 define stage_rules
 $(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
 	@$$(stamp) $$@ --setting "$$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
-	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
+	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl flow/spares.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
 	  $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
 
 $(BUILD_ROOT)/$(1)/$(output_$(3)): $(BUILD_ROOT)/$(1)/stamps/$(3).sum
@@ -329,6 +329,12 @@ check-sources-engine: $(BUILD_ROOT)/lpm_engine/3_pdn.odb
 count: synth-slice synth-engine
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_slice/1_synth.v --top lpm_slice
 	@python3 scripts/count_cells.py $(BUILD_ROOT)/lpm_engine/1_synth.v --top lpm_engine
+
+# The spare cells of both final layouts by region and type, as the
+# integration notes list them.
+spare-table:
+	@python3 -B scripts/spare_table.py --def $(BUILD_ROOT)/lpm_slice/7_finish.def --def $(BUILD_ROOT)/lpm_engine/7_finish.def
+.PHONY: spare-table
 
 # Each level's synthesized cells by RTL unit, flops by name and the rest by
 # the units that their cones feed.

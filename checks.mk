@@ -13,10 +13,10 @@ SLICE_CHAIN_REPORT ?= $(BUILD_ROOT)/lpm_slice/reports/scan_chains.txt
 ENGINE_CHAIN_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/lpm_engine/reports/scan_chains.txt) $(BUILD_ROOT)/lpm_engine/logs/place.log)
 
 .PHONY: checks check-sims check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
-.PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots
+.PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
 
 checks: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
-  check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots
+  check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
 
 # CELL MODELS
 CELL_MODELS = $(CHECK_DIR)/cells/cells.f
@@ -149,3 +149,29 @@ check-ir-hotspots:
 	@python3 -B scripts/check_ir_hotspots.py --slice-ir $(SLICE_IR_DIR) --slice-def $(SLICE_DEF) \
 	  --sram-lef $(KIT_LEF)/fakeram_256x64.lef --top-ir $(ENGINE_IR_DIR) --top-def $(ENGINE_DEF) \
 	  --slice-lef $(SLICE_VIEW_DIR)/lpm_slice.lef
+
+# SPARE CELLS
+# Every planned spare of both levels in the final databases, as the plan in
+# flow/spares.tcl gives it. SLICE_SPARE_DB and ENGINE_SPARE_DB can name
+# other databases.
+SLICE_SPARE_DB ?= $(BUILD_ROOT)/lpm_slice/7_finish.odb
+ENGINE_SPARE_DB ?= $(BUILD_ROOT)/lpm_engine/7_finish.odb
+
+check-spares: $(SRAM_LIBS)
+	@mkdir -p $(CHECK_DIR)/spares
+	@status=0; \
+	for pair in lpm_slice:$(SLICE_SPARE_DB) lpm_engine:$(ENGINE_SPARE_DB); do \
+	  level=$${pair%%:*}; log=$(CHECK_DIR)/spares/$$level.log; \
+	  BLOCK=$$level BUILD=$(BUILD_ROOT)/$$level CHECK_DB=$${pair#*:} timeout 600 \
+	    $(PNR) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(fault|SPARES)" $$log | tail -6 | grep . || { echo "SPARES FAIL: no verdict for $$level, log in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# A layout case script writes its bad input under build/checks/bad.
+layout-case:
+	@test -n "$(CASE)" || { echo "name the case script: make layout-case CASE=tests/cases/NAME.tcl"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bad
+	$(PNR) $(CASE) > $(CHECK_DIR)/bad/$(notdir $(basename $(CASE))).log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/bad/$(notdir $(basename $(CASE))).log; exit 1; }
+.PHONY: layout-case

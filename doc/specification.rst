@@ -321,6 +321,113 @@ Register port, TAP and test control pins sit in the middle 128 um of the south e
 The slices' scan ports spread along the south edge, each column's under that column's scan pins at the slice's east end, so that their chains climb the channel beside them rather than run sideways in the narrow strip below the south slices.
 Routing uses M1 to M7, and M8 and M9 carry power only.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare cells, so that a late logic change can be made in metal alone.
+They stand in islands beside the logic where a change is most likely:
+
+- in the slice, the four bank arbiters, the four node-step decoders, the intake, the table port and the six MBIST collars;
+- at the top, the request crossbar, the redirect logic and the response merge along the band, both packet bus stages, the register port, the DRAIN logic, the TAP and the MBIST sequencer.
+
+We size the spares at about 1% of each level's routed cells, which is about 220 in the slice (22,300 cells) and 440 at the top (44,100 cells without fill and taps).
+Each island holds one of two mixes, and one tie-low cell of its own holds every input of the island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Base island
+     - Rich island
+   * - inverter
+     - ``INVx1``
+     - 3
+     - 6
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 1
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 8
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 8
+   * - AOI21
+     - ``AOI21x1``
+     - 1
+     - 2
+   * - OAI21
+     - ``OAI21x1``
+     - 1
+     - 2
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - 1
+   * - flip-flop
+     - ``DFFHQNx1``
+     - 1
+     - 2
+   * - tie-high, tie-low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+   * - cells, with the island's own tie cell
+     -
+     - 15, 1.39 um2
+     - 33, 3.09 um2
+
+A base island builds a change of a few gates and one register bit, with the inverters that the inverted flop output needs and tie cells for new constants.
+The rich islands serve the first planned change, which reads the IDCODE at register address ``0x8001`` and raises the IDCODE's version field.
+Beside the register port's core side (``hold_addr``, ``hold_we``, ``launch``, ``core_rdata``) it needs about 20 two-input gates for the address decode and the read select, and seven OR functions, one for each set bit of the IDCODE, each a NOR2 and an inverter.
+In the TAP it needs about 8 two-input gates, an OR and a few inverters.
+Two rich islands at each place give 16 NAND2, 16 NOR2, 12 inverters and 4 AOI or OAI gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regions
+     - Islands
+     - Spare cells, tie cells aside
+     - Share of the routed cells
+   * - ``lpm_slice``
+     - 16
+     - 17 base (two at the intake)
+     - 238
+     - 1.04% of 22,790
+   * - ``lpm_engine``
+     - 9
+     - 20 base and 4 rich (four each for the crossbar, redirect and merge, one a column; two for every other region; rich at the register port and the TAP)
+     - 408
+     - 0.91% of 44,610
+
+The layout finds each region's registers by their RTL names after global placement and cuts them into as many equal shares as the region has islands, along their longer spread.
+An island goes to the emptiest 3 um bin within 8 um of its share's centroid, outside macros and the slice's hold-buffer channels, so that it does not crowd the logic that it serves, and detailed placement then legalizes it.
+A 3 um bin holds 9 um2, so a base island fills about 15% of it and a rich island about a third.
+The islands add 0.19 points to the slice's utilization (53.44% to 53.63% on the placed design), which stays within its target.
+
+How far a change must reach for a spare follows from the pitch of the islands.
+The slice has one island for each 530 um2 of core outside the SRAMs, about 23 um apart, and the top one for each 1,300 um2 of the band, about 36 um apart.
+On the placed designs, 90% of each region's registers lie within 6 to 27 um of one of its islands in the slice's arbiters, intake and collars, and within 10 to 37 um at the top (the floorplan check reports each region).
+The node-step decoders and the table port are the exception, since their registers sit at both ends of their paths, beside the bank and beside the contexts or the pins.
+Their island serves the larger group, and 90% of their registers lie within 33 to 66 um.
+A detour of 30 um on M2 and M3 (41 ohm and 0.21 fF a micron) adds about 6 fF, the load of three gate inputs, which an ECO must fit into its path's slack.
+
+Spares are named ``spare_<region>_<island>_<type>_<n>``, the island's tie cell ``spare_<region>_<island>_tie`` and its net ``spare_<region>_<island>_tie_net``.
+Their outputs are open, and every spare is ``dont_touch``, so that no repair step removes, resizes or uses one.
+
+Spare flip-flops are ``DFFHQNx1`` in LVT, the flavour of the design's flops.
+Their clock pins are on the tree.
+They hang on the root clock net of their region's domain before placement repair (``core_clk`` everywhere but the TAP, whose spares take ``tck``), and the tree builder gives them leaf buffers as it does any register.
+The tree builder stops on a ``dont_touch`` flop (ODB-0370), so the spare flops are released just before it runs and kept again once the tree stands.
+Their data input is tied low, so timing sees clocked registers with constant data, and the placed and timing checks find no unclocked register or unconstrained endpoint among them.
+Spare flops are not scan flops and stay off every chain, and the floorplan check counts them apart.
+
 Power
 -----
 
@@ -470,7 +577,7 @@ With about 7 mV from the top and 2.4 mV from the slice at 1.25 times, we expect 
 Test
 ----
 
-Every flop is scanned except the TAP controller's.
+Every flop is scanned except the TAP controller's and the spare flip-flops.
 Chains hold at most 300 flops, stay in one clock domain and never end on the first stage of a synchronizer.
 The first synthesis at ``THREADS`` = 18 gave 4,790 flops in the slice and 9,798 in the top, of which the TAP holds 64.
 The slice takes 20 chains of at most 240 flops.

@@ -17,7 +17,7 @@ proc scan_is_scan_flop {master} {
   return [regexp {^SDFHx[1-4]_ASAP7_75t_} [$master getName]]
 }
 
-# Replaces every plain flop by its scan twin, keeps the instance name and
+# Replaces every plain flop but the spares by its scan twin, keeps the instance name and
 # placement, and ties SE to the scan enable port. odb can't swap masters
 # whose pin lists differ, so each flop is created anew.
 proc scan_swap_flops {scan_enable {exclude {}}} {
@@ -33,7 +33,7 @@ proc scan_swap_flops {scan_enable {exclude {}}} {
       if {[regsub $pattern [$master getName] $replacement target]} { break }
       set target ""
     }
-    if {$target eq ""} { continue }
+    if {$target eq "" || [string match "${::spare_prefix}*" $name]} { continue }
     set skip 0
     foreach pattern $exclude {
       if {[string match $pattern $name]} { set skip 1 }
@@ -111,7 +111,7 @@ proc scan_clock_root {iterm} {
 # Stitches every scan flop into chain_count chains by location, one clock
 # domain each, and connects scan_in[i] and scan_out[i] from i = first on.
 # Flops named by last_exclude (a synchronizer's first stage) never end a
-# chain.
+# chain. Spare flops stay off the chains.
 proc scan_stitch_chains {chain_count max_length {in_port scan_in}
                          {out_port scan_out} {last_exclude {}} {first 0}} {
   set block [ord::get_db_block]
@@ -119,7 +119,7 @@ proc scan_stitch_chains {chain_count max_length {in_port scan_in}
   # flops by clock domain
   array set domain_flops {}
   foreach inst [$block getInsts] {
-    if {![scan_is_scan_flop [$inst getMaster]]} { continue }
+    if {![scan_is_scan_flop [$inst getMaster]] || [string match "${::spare_prefix}*" [$inst getName]]} { continue }
     set root [scan_clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
       error "scan flop [$inst getName] has no traceable clock"

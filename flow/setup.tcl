@@ -111,6 +111,11 @@ if {[llength $corners] > 1} {
 # DFFHQx4 has no scan twin, and scan and clock-gate cells come only from the netlist or the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
 
+# SPARE CELLS
+# Spare cells and the nets that tie their inputs carry this prefix, by which
+# scan leaves them out and a metal-only ECO finds them.
+set spare_prefix spare_
+
 # ROUTING LAYERS
 set signal_layers [dict get {lpm_slice M2-M6 lpm_engine M2-M7} $block]
 set clock_layers [dict get {lpm_slice M4-M6 lpm_engine M4-M7} $block]

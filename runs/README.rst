@@ -359,3 +359,13 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 111,151 um2
      - lpm_engine-overflow-2.rst
+   * - spare cells at both levels, islands in the emptiest bin near each centroid
+     - both
+     - GDS, SIGNOFF PASS at both levels
+     - +23.3 and +40.2
+     - 0
+     - +11.5 and +5.6
+     - 1 (9 edges over adjusted capacity)
+     - 0
+     - 22,790 and 44,610 cells
+     - spares-1.rst

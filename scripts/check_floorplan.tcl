@@ -1,9 +1,8 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
+source scripts/spares_audit.tcl
 
-if {$block ne "lpm_slice"} {
-  error "the floorplan check covers lpm_slice, not $block"
-}
 set def_file $build/4_place.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
@@ -70,174 +69,211 @@ foreach inst [$chip_block getInsts] {
 }
 
 # OUTLINE AND UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it. Fill and
-# decap are not there before the finish stage.
+# Cells, taps and macros over the core, as sign-off counts it, spares
+# included. Fill and decap are not there before the finish stage. The top
+# has no utilization target, so its figure is only reported.
 run_check utilization {
   set area 0.0
+  set spare_area 0.0
   foreach inst [$chip_block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
+    if {[spare_is_spare [$inst getName]]} { set spare_area [expr {$spare_area + $cell_area}] }
   }
   set utilization [expr {100.0 * $area / $core_area}]
-  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_window}] \
-    [format "%.2f %% (target %.1f +- %.1f)" $utilization $utilization_target $utilization_window]
+  set without [expr {100.0 * ($area - $spare_area) / $core_area}]
+  if {$block eq "lpm_slice"} {
+    verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_window}] \
+      [format "%.2f %% with spares, %.2f %% without (target %.1f +- %.1f)" $utilization $without \
+        $utilization_target $utilization_window]
+  } else {
+    puts [format "NOTE  %-22s %.2f %% with spares, %.2f %% without, not judged at the top" utilization $utilization $without]
+  }
 }
 
-run_check outline {
-  set aspect [expr {$die_height / $die_width}]
-  verdict outline [expr {abs($aspect - $aspect_target) <= $aspect_window}] \
-    [format "%.3f x %.3f um, height %.3f times the width" $die_width $die_height $aspect]
+# SPARE CELLS
+# Every planned island with its full mix, inputs tied and outputs open. A
+# DEF holds no dont_touch mark, which the final spare check reads from the
+# database instead.
+run_check spares {
+  lassign [spares_audit $block none] problems found
+  set planned [llength [spares_planned $block]]
+  set total 0
+  set counts {}
+  dict for {region count} $found {
+    incr total $count
+    lappend counts "$region $count"
+  }
+  set share [expr {100.0 * $total / [llength $cells]}]
+  set reach [spares_reach $block]
+  verdict spares [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? "[llength $problems] faults, first [join [lrange $problems 0 2] {; }]" : \
+      [format "%d of %d planned in %d islands of %s, %.2f %% of %d cells: %s" $total $planned \
+        [spares_island_count $block] $block $share [llength $cells] [join $counts {, }]]}]
+  puts [format "NOTE  %-22s register to its region's nearest island, 90th percentile and farthest: %s" spare_reach \
+    [join [lmap {region distance} $reach { format "%s %.0f/%.0f um" $region {*}$distance }] {, }]]
 }
 
-# MACROS
-# Node banks in two columns flush with the west and east core edges, pins
-# facing in (MY on the west, R0 on the east). Result bank R0 and descriptor
-# bank MY on the south edge between the columns. No macro is turned by 90
-# or 180 degrees, which would put its pins off the logic.
-run_check macros {
-  set problems {}
-  set counts [dict create fakeram_256x64 0 fakeram7_256x32 0 fakeram7_64x28 0]
-  set middle [expr {($core_left + $core_right) / 2.0}]
-  set west_edge $core_left
-  set east_edge $core_right
-  foreach inst $macros {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    set orient [$inst getOrient]
-    set box [$inst getBBox]
-    set x0 [um [$box xMin]]
-    set x1 [um [$box xMax]]
-    set y0 [um [$box yMin]]
-    if {![dict exists $counts $master]} {
-      lappend problems "$name is an unexpected macro $master"
-      continue
-    }
-    dict incr counts $master
-    switch $master {
-      fakeram_256x64 {
-        if {$x0 + $x1 < 2.0 * $middle} {
-          if {$orient ne "MY"} { lappend problems "$name stands in the west column as $orient, not MY" }
-          if {abs($x0 - $core_left) > $edge_tolerance} { lappend problems "$name is not flush with the west edge" }
-          set west_edge [expr {max($west_edge, $x1)}]
-        } else {
-          if {$orient ne "R0"} { lappend problems "$name stands in the east column as $orient, not R0" }
-          if {abs($x1 - $core_right) > $edge_tolerance} { lappend problems "$name is not flush with the east edge" }
-          set east_edge [expr {min($east_edge, $x0)}]
+# The outline, macro, keep-out, pin and layer rules hold for the slice
+# only. The top is not checked against them here.
+if {$block eq "lpm_slice"} {
+  run_check outline {
+    set aspect [expr {$die_height / $die_width}]
+    verdict outline [expr {abs($aspect - $aspect_target) <= $aspect_window}] \
+      [format "%.3f x %.3f um, height %.3f times the width" $die_width $die_height $aspect]
+  }
+
+  # MACROS
+  # Node banks in two columns flush with the west and east core edges, pins
+  # facing in (MY on the west, R0 on the east). Result bank R0 and descriptor
+  # bank MY on the south edge between the columns. No macro is turned by 90
+  # or 180 degrees, which would put its pins off the logic.
+  run_check macros {
+    set problems {}
+    set counts [dict create fakeram_256x64 0 fakeram7_256x32 0 fakeram7_64x28 0]
+    set middle [expr {($core_left + $core_right) / 2.0}]
+    set west_edge $core_left
+    set east_edge $core_right
+    foreach inst $macros {
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      set orient [$inst getOrient]
+      set box [$inst getBBox]
+      set x0 [um [$box xMin]]
+      set x1 [um [$box xMax]]
+      set y0 [um [$box yMin]]
+      if {![dict exists $counts $master]} {
+        lappend problems "$name is an unexpected macro $master"
+        continue
+      }
+      dict incr counts $master
+      switch $master {
+        fakeram_256x64 {
+          if {$x0 + $x1 < 2.0 * $middle} {
+            if {$orient ne "MY"} { lappend problems "$name stands in the west column as $orient, not MY" }
+            if {abs($x0 - $core_left) > $edge_tolerance} { lappend problems "$name is not flush with the west edge" }
+            set west_edge [expr {max($west_edge, $x1)}]
+          } else {
+            if {$orient ne "R0"} { lappend problems "$name stands in the east column as $orient, not R0" }
+            if {abs($x1 - $core_right) > $edge_tolerance} { lappend problems "$name is not flush with the east edge" }
+            set east_edge [expr {min($east_edge, $x0)}]
+          }
+        }
+        fakeram7_256x32 {
+          if {$orient ne "R0"} { lappend problems "$name is $orient, not R0" }
+          if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
+        }
+        fakeram7_64x28 {
+          if {$orient ne "MY"} { lappend problems "$name is $orient, not MY" }
+          if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
         }
       }
-      fakeram7_256x32 {
-        if {$orient ne "R0"} { lappend problems "$name is $orient, not R0" }
-        if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
-      }
-      fakeram7_64x28 {
-        if {$orient ne "MY"} { lappend problems "$name is $orient, not MY" }
-        if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
+    }
+    foreach {master wanted} {fakeram_256x64 4 fakeram7_256x32 1 fakeram7_64x28 1} {
+      if {[dict get $counts $master] != $wanted} {
+        lappend problems "[dict get $counts $master] of $master, not $wanted"
       }
     }
-  }
-  foreach {master wanted} {fakeram_256x64 4 fakeram7_256x32 1 fakeram7_64x28 1} {
-    if {[dict get $counts $master] != $wanted} {
-      lappend problems "[dict get $counts $master] of $master, not $wanted"
+    foreach inst $macros {
+      set master [[$inst getMaster] getName]
+      if {$master eq "fakeram_256x64"} { continue }
+      set box [$inst getBBox]
+      if {[um [$box xMin]] < $west_edge || [um [$box xMax]] > $east_edge} {
+        lappend problems "[$inst getName] is not between the node bank columns"
+      }
     }
+    verdict macros [expr {[llength $problems] == 0}] \
+      [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros placed and turned as planned"}]
   }
-  foreach inst $macros {
-    set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x64"} { continue }
-    set box [$inst getBBox]
-    if {[um [$box xMin]] < $west_edge || [um [$box xMax]] > $east_edge} {
-      lappend problems "[$inst getName] is not between the node bank columns"
-    }
-  }
-  verdict macros [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros placed and turned as planned"}]
-}
 
-# KEEP-OUTS
-run_check keep_outs {
-  set intruders {}
-  foreach macro $macros {
-    set box [$macro getBBox]
-    set x0 [expr {[um [$box xMin]] - $halo + 0.001}]
-    set y0 [expr {[um [$box yMin]] - $halo + 0.001}]
-    set x1 [expr {[um [$box xMax]] + $halo - 0.001}]
-    set y1 [expr {[um [$box yMax]] + $halo - 0.001}]
+  # KEEP-OUTS
+  run_check keep_outs {
+    set intruders {}
+    foreach macro $macros {
+      set box [$macro getBBox]
+      set x0 [expr {[um [$box xMin]] - $halo + 0.001}]
+      set y0 [expr {[um [$box yMin]] - $halo + 0.001}]
+      set x1 [expr {[um [$box xMax]] + $halo - 0.001}]
+      set y1 [expr {[um [$box yMax]] + $halo - 0.001}]
+      foreach inst $cells {
+        if {![$inst isPlaced]} { continue }
+        set cell_box [$inst getBBox]
+        if {[um [$cell_box xMax]] > $x0 && [um [$cell_box xMin]] < $x1 &&
+            [um [$cell_box yMax]] > $y0 && [um [$cell_box yMin]] < $y1} {
+          lappend intruders "[$inst getName] in the halo of [$macro getName]"
+        }
+      }
+    }
+    set unplaced 0
     foreach inst $cells {
-      if {![$inst isPlaced]} { continue }
-      set cell_box [$inst getBBox]
-      if {[um [$cell_box xMax]] > $x0 && [um [$cell_box xMin]] < $x1 &&
-          [um [$cell_box yMax]] > $y0 && [um [$cell_box yMin]] < $y1} {
-        lappend intruders "[$inst getName] in the halo of [$macro getName]"
-      }
+      if {![$inst isPlaced]} { incr unplaced }
     }
+    verdict keep_outs [expr {[llength $intruders] == 0 && $unplaced == 0}] \
+      "[llength $intruders] cells within $halo um of a macro[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}], $unplaced unplaced"
   }
-  set unplaced 0
-  foreach inst $cells {
-    if {![$inst isPlaced]} { incr unplaced }
-  }
-  verdict keep_outs [expr {[llength $intruders] == 0 && $unplaced == 0}] \
-    "[llength $intruders] cells within $halo um of a macro[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}], $unplaced unplaced"
-}
 
-# PINS
-run_check pin_sides {
-  set wrong {}
-  set signal_pins 0
-  set supply_pins 0
-  set die_top [um [$die yMax]]
-  foreach bterm [$chip_block getBTerms] {
-    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
-    set shapes 0
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        incr shapes
-        set layer [[$box getTechLayer] getName]
-        if {$supply} {
-          if {$layer ne $supply_pin_layer} { lappend wrong "[$bterm getName] on $layer" }
-        } elseif {abs([um [$box yMax]] - $die_top) > $edge_tolerance} {
-          lappend wrong "[$bterm getName] off the north edge"
+  # PINS
+  run_check pin_sides {
+    set wrong {}
+    set signal_pins 0
+    set supply_pins 0
+    set die_top [um [$die yMax]]
+    foreach bterm [$chip_block getBTerms] {
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      set shapes 0
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          incr shapes
+          set layer [[$box getTechLayer] getName]
+          if {$supply} {
+            if {$layer ne $supply_pin_layer} { lappend wrong "[$bterm getName] on $layer" }
+          } elseif {abs([um [$box yMax]] - $die_top) > $edge_tolerance} {
+            lappend wrong "[$bterm getName] off the north edge"
+          }
         }
       }
+      if {$shapes == 0} { lappend wrong "[$bterm getName] has no pin" }
+      if {$supply} { incr supply_pins } else { incr signal_pins }
     }
-    if {$shapes == 0} { lappend wrong "[$bterm getName] has no pin" }
-    if {$supply} { incr supply_pins } else { incr signal_pins }
+    verdict pin_sides [expr {[llength $wrong] == 0 && $supply_pins == 2}] \
+      "$signal_pins signal pins on the north edge, $supply_pins supply pins on $supply_pin_layer[expr {[llength $wrong] ? "; [llength $wrong] wrong, first [lindex $wrong 0]" : ""}]"
   }
-  verdict pin_sides [expr {[llength $wrong] == 0 && $supply_pins == 2}] \
-    "$signal_pins signal pins on the north edge, $supply_pins supply pins on $supply_pin_layer[expr {[llength $wrong] ? "; [llength $wrong] wrong, first [lindex $wrong 0]" : ""}]"
-}
 
-# ROUTING LAYERS
-# The flow's own settings, and every pin and supply wire of the design.
-run_check routing_layers {
-  set top_number [[$tech findLayer $top_layer] getRoutingLevel]
-  set problems {}
-  foreach {kind range} [list signal $signal_layers clock $clock_layers] {
-    set highest [lindex [split $range -] end]
-    if {[[$tech findLayer $highest] getRoutingLevel] > $top_number} {
-      lappend problems "the flow routes $kind nets up to $highest"
+  # ROUTING LAYERS
+  # The flow's own settings, and every pin and supply wire of the design.
+  run_check routing_layers {
+    set top_number [[$tech findLayer $top_layer] getRoutingLevel]
+    set problems {}
+    foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+      set highest [lindex [split $range -] end]
+      if {[[$tech findLayer $highest] getRoutingLevel] > $top_number} {
+        lappend problems "the flow routes $kind nets up to $highest"
+      }
     }
-  }
-  foreach bterm [$chip_block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
-          lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+    foreach bterm [$chip_block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
+            lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+          }
         }
       }
     }
-  }
-  foreach net [$chip_block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
-          lappend problems "supply wire of [$net getName] on [$layer getName]"
-          break
+    foreach net [$chip_block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
+            lappend problems "supply wire of [$net getName] on [$layer getName]"
+            break
+          }
         }
       }
     }
+    verdict routing_layers [expr {[llength $problems] == 0}] \
+      [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals $signal_layers, clocks $clock_layers, nothing above $top_layer"}]
   }
-  verdict routing_layers [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals $signal_layers, clocks $clock_layers, nothing above $top_layer"}]
 }
 
 # SCAN CHAINS
@@ -271,6 +307,8 @@ proc scan_loads {net} {
   return $found
 }
 
+# At the top, the chains below the slices' scan bits pass through the slice
+# copies, and only the top's own chains are traced.
 run_check scan_chains {
   set problems {}
   set lengths {}
@@ -279,7 +317,14 @@ run_check scan_chains {
   foreach bterm [$chip_block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { incr chain_count }
   }
-  for {set index 0} {$index < $chain_count} {incr index} {
+  set first_chain 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "lpm_slice"} { continue }
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_in\[*\]} [$mterm getName]]} { incr first_chain }
+    }
+  }
+  for {set index $first_chain} {$index < $chain_count} {incr index} {
     set bterm [$chip_block findBTerm "scan_in\[$index\]"]
     set net [$bterm getNet]
     set length 0
@@ -318,13 +363,34 @@ run_check scan_chains {
     }
   }
 
-  # every flop is a scan flop on a chain, with SE on the scan enable
+  # Every flop but the spares and the top's TAP controller is a scan flop
+  # on a chain, with SE on the scan enable. The others are counted apart,
+  # and spare flops stay off every chain.
+  set unscanned [dict get {lpm_slice {} lpm_engine {u_tap.*}} $block]
   set enable_net [[$chip_block findBTerm scan_en] getNet]
   set plain 0
   set off_chain 0
   set bad_enable 0
+  set spare_flops 0
+  set spares_on_chain {}
+  set unscanned_flops 0
   foreach inst $cells {
     set master [$inst getMaster]
+    if {[spare_is_spare [$inst getName]]} {
+      if {[scan_is_flop $master] || [scan_is_scan_flop $master]} { incr spare_flops }
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend spares_on_chain "[$inst getName] on chain [dict get $on_chain [$inst getName]]"
+      }
+      continue
+    }
+    set kept_out 0
+    foreach pattern $unscanned {
+      if {[string match $pattern [$inst getName]]} { set kept_out 1 }
+    }
+    if {$kept_out} {
+      if {[scan_is_flop $master]} { incr unscanned_flops }
+      continue
+    }
     if {[scan_is_flop $master]} { incr plain }
     if {![scan_is_scan_flop $master]} { continue }
     if {![dict exists $on_chain [$inst getName]]} { incr off_chain }
@@ -344,12 +410,15 @@ run_check scan_chains {
     if {$source ne $enable_net || $inverted} { incr bad_enable }
   }
   if {$chain_count == 0} { lappend problems "no scan_in ports" }
-  if {$plain} { lappend problems "$plain flops have no scan twin yet" }
+  if {[llength $spares_on_chain]} {
+    lappend problems "[llength $spares_on_chain] spare flops are on chains, first [lindex $spares_on_chain 0]"
+  }
+  if {$plain} { lappend problems "$plain flops without the spare prefix have no scan twin" }
   if {$off_chain} { lappend problems "$off_chain scan flops are on no chain" }
   if {$bad_enable} { lappend problems "$bad_enable scan flops have SE off scan_en or inverted" }
   set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
   verdict scan_chains [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to $longest flops, each in one clock domain, [dict size $on_chain] flops"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[expr {$chain_count - $first_chain}] chains of [tcl::mathfunc::min {*}$lengths] to $longest flops, each in one clock domain, [dict size $on_chain] flops, $spare_flops spare flops off the chains[expr {$unscanned_flops ? ", $unscanned_flops TAP flops unscanned" : ""}]"}]
 }
 
 # VERDICT

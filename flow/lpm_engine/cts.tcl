@@ -1,4 +1,6 @@
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 load_stage $build/4_place.odb
 
 set reports $build/reports
@@ -10,11 +12,13 @@ set reports $build/reports
 # register of the engine sees one balanced clock. The skew bound leaves the
 # slices' own skew room inside the engine's 100 ps.
 set_wire_rc -clock -layer M5
+spares_keep_flops 0
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 50
 set_propagated_clock [all_clocks]
+spares_keep_flops 1
 
 # Port delays count from the mean clock arrival once the tree stands, so
 # the constraints are read again.

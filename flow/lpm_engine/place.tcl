@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage $build/3_pdn.odb
 
 set reports $build/reports
@@ -66,6 +67,9 @@ if {[info exists ::env(PLACE_SEED)]} { set seed $::env(PLACE_SEED) }
 global_placement -skip_io -density $density -random_seed $seed
 place_pins -hor_layers {M4 M6} -ver_layers M7
 global_placement -timing_driven -density $density -random_seed $seed
+
+# SPARE CELLS
+spares_place lpm_engine
 
 # SCAN CHAINS
 # The top's own chains take the scan bits above the slices' (bits 160 and

@@ -1,4 +1,6 @@
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 load_stage $build/4_place.odb
 
 set reports $build/reports
@@ -11,10 +13,12 @@ set reports $build/reports
 # the banks 25 to 30 ps after their registers. The slice's share of the
 # insertion delay is 250 ps, and of the engine's 100 ps of skew well under half.
 set_wire_rc -clock -layer M5
+spares_keep_flops 0
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
+spares_keep_flops 1
 
 # Port delays count from the mean clock arrival once the tree stands, so
 # the constraints are read again. Before that they count from the ideal

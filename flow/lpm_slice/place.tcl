@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage $build/3_pdn.odb
 
 set chip [ord::get_db_block]
@@ -26,6 +27,9 @@ foreach inst [$chip getInsts] {
 }
 set density [expr {max(0.40, $cell_area / $free_area + 0.03)}]
 global_placement -timing_driven -routability_driven -density $density
+
+# SPARE CELLS
+spares_place lpm_slice
 
 # The half-density pin channels have done their work once the cells are
 # spread. Legalization and the hold repair after the tree may fill them.
