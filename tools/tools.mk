@@ -9,6 +9,10 @@ synth_command = $(SYNTH_TOOL) --run-record $(1)/reports/synth_record.json tools/
 PNR_TOOL = laypnr
 PNR = $(PNR_TOOL) -exit -no_init -threads $(THREADS_PNR)
 
+# ECO HOOKS
+# Steps of the revision ECO that OpenROAD's command set lacks.
+ECO_HOOKS = tools/eco.tcl
+
 # SIMULATION
 SIM_TOOL = poppy
 SIM = tools/simulate.sh
