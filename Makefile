@@ -291,6 +291,71 @@ bench-engine-eco: $(ECO_SOURCE)/patches.txt $(SRAM_LIBS)
 	signoff run $(SIGNOFF_DIR)/lpm_engine-eco.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_engine-eco.bench
 .PHONY: source-engine-eco synth-engine-eco bench-engine-eco
 
+# REVISION ECO OF THE TOP
+# Revision 1 is made on the base's final database, fill and decaps in
+# place: the logic goes onto spare gates, the changed nets are routed with
+# every other wire held, and the finish writes the views without placing
+# fill. The base's own rules are left as they are.
+ECO_BASE = $(BUILD_ROOT)/lpm_engine
+ECO_TOP_LAYER ?= M3
+ECO_ENV = BLOCK=lpm_engine BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) ECO_HOOKS=$(ECO_HOOKS)
+
+$(ECO_BUILD)/stamps/eco_edit.sum: FORCE $(ECO_BASE)/7_finish.odb $(SLICE_VIEWS)
+	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS)" flow/lpm_engine-eco/eco.tcl flow/setup.tcl $(SRAM_LIBS) \
+	  $(SLICE_VIEWS) $(ECO_BASE)/7_finish.odb
+
+$(ECO_BUILD)/6_eco_edit.def: $(ECO_BUILD)/stamps/eco_edit.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -f $@ $(ECO_BUILD)/eco_nets.txt
+	@echo "ECO edit of lpm_engine, log in $(ECO_BUILD)/logs/eco_edit.log"
+	@$(ECO_ENV) ECO_BASE=$(ECO_BASE)/7_finish.odb $(PNR) flow/lpm_engine-eco/eco.tcl > $(ECO_BUILD)/logs/eco_edit.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/eco_edit.log; exit 1; }
+	@grep "^ECO:" $(ECO_BUILD)/logs/eco_edit.log
+
+$(ECO_BUILD)/stamps/eco_route.sum: FORCE $(ECO_BUILD)/6_eco_edit.def
+	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(ECO_TOP_LAYER)" flow/lpm_engine-eco/route.tcl flow/setup.tcl $(ECO_HOOKS) \
+	  $(ECO_BUILD)/6_eco_edit.def $(ECO_BUILD)/eco_nets.txt
+
+$(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/stamps/eco_route.sum
+	@rm -f $@
+	@echo "ECO route of lpm_engine up to $(ECO_TOP_LAYER), log in $(ECO_BUILD)/logs/eco_route.log"
+	@$(ECO_ENV) ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(PNR) flow/lpm_engine-eco/route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
+
+$(ECO_BUILD)/6_eco_spliced.def: $(ECO_BUILD)/6_eco_routed.def scripts/splice_def.py
+	@python3 -B scripts/splice_def.py --target $(ECO_BUILD)/6_eco_edit.def --routes $< \
+	  --nets $(ECO_BUILD)/eco_nets.txt --out $@
+
+$(ECO_BUILD)/stamps/eco_finish.sum: FORCE $(ECO_BUILD)/6_eco_spliced.def
+	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(SIGNOFF_MODE)" flow/lpm_engine-eco/finish.tcl flow/setup.tcl $(ECO_HOOKS) \
+	  constraints/lpm_engine.sdc $(SRAM_LIBS) $(SLICE_VIEWS) $(ECO_BUILD)/6_eco_spliced.def
+
+$(ECO_BUILD)/7_finish.odb: $(ECO_BUILD)/stamps/eco_finish.sum
+	@rm -f $@
+	@echo "ECO finish of lpm_engine, log in $(ECO_BUILD)/logs/eco_finish.log"
+	@$(ECO_ENV) $(PNR) flow/lpm_engine-eco/finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/finish_checks.txt
+
+$(ECO_BUILD)/7_finish.def $(ECO_BUILD)/7_finish.v $(ECO_BUILD)/7_finish.spef: $(ECO_BUILD)/7_finish.odb
+
+ECO_GDS_INPUTS = $(ECO_BUILD)/7_finish.def $(LEFS) $(SLICE_VIEW_DIR)/lpm_slice.lef $(KIT_GDS) $(KLAYOUT_TECH) \
+  $(BUILD_ROOT)/lpm_slice/7_finish.gds
+
+$(ECO_BUILD)/stamps/eco_gds.sum: FORCE $(ECO_BUILD)/7_finish.odb $(BUILD_ROOT)/lpm_slice/7_finish.gds
+	@$(stamp) $@ scripts/merge_gds.py $(ECO_GDS_INPUTS)
+
+$(ECO_BUILD)/7_finish.gds: $(ECO_BUILD)/stamps/eco_gds.sum
+	@echo "GDS of lpm_engine-eco, log in $(ECO_BUILD)/logs/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_BUILD)/7_finish.def --top lpm_engine \
+	  --tech $(KLAYOUT_TECH) $(LEFS:%=--lef %) --lef $(SLICE_VIEW_DIR)/lpm_slice.lef $(KIT_GDS:%=--gds %) \
+	  --block-gds $(BUILD_ROOT)/lpm_slice/7_finish.gds --allow-empty 'fakeram.*' \
+	  --out $@ > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+eco-engine: $(ECO_BUILD)/7_finish.gds $(ECO_BUILD)/1_synth.v
+
+.PHONY: eco-engine
+
 # PICTURE
 # The router draws no picture, so the open viewer draws the routed top.
 picture-engine: $(BUILD_ROOT)/lpm_engine/7_finish.odb

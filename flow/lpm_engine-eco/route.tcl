@@ -1,0 +1,79 @@
+source flow/setup.tcl
+set eco_build $::env(ECO_BUILD)
+set top_layer $::env(ECO_TOP_LAYER)
+source $::env(ECO_HOOKS)
+
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+  read_lef $file
+}
+read_def $eco_build/6_eco_edit.def
+set chip [ord::get_db_block]
+
+set changed [dict create]
+set in [open $eco_build/eco_nets.txt]
+foreach name [split [string trim [read $in]] "\n"] {
+  dict set changed $name 1
+}
+close $in
+
+# HELD WIRING
+# An ordinary incremental route moves neighbouring wires and clock trunks,
+# so every net outside the change is made special here, with its wiring
+# copied into special shapes that the router takes as fixed. Only this
+# scratch session sees the copies: its routes of the changed nets are
+# spliced into the edited DEF afterwards.
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+set held 0
+set open 0
+foreach net [$chip getNets] {
+  if {[$net isSpecial]} { continue }
+  if {[dict exists $changed [$net getName]]} {
+    incr open
+    continue
+  }
+  hold_net $net
+  incr held
+}
+if {$open != [dict size $changed]} {
+  error "[dict size $changed] changed nets listed, $open found in the DEF"
+}
+puts "held $held nets, routing $open"
+
+# ROUTE
+# The router routes anew every net whose wiring lies above its top layer, so
+# the design keeps the base's layers, and only the changed nets are kept to
+# the lowest layers that route them. Nets that only gain pins keep their
+# wiring, and their new branches may still reach a trunk on a higher layer.
+set_routing_layers -signal M2-M7 -clock M2-M7
+eco_limit_layers [dict keys $changed] $top_layer
+global_route -critical_nets_percentage 0 -verbose
+detailed_route -output_drc $eco_build/reports/route_drc.rpt
+if {[file size $eco_build/reports/route_drc.rpt] > 0} {
+  error "ECO route: violations left, see $eco_build/reports/route_drc.rpt"
+}
+
+write_def $eco_build/6_eco_routed.def
