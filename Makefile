@@ -178,12 +178,12 @@ $(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),$(ENGINE_BLACKBOXES),c
 # writes the shift mode's constraints.
 VIEW_SESSIONS = slow:func fast:func typical:func slow:shift
 
-# $(1) block, $(2) view folder
+# $(1) block, $(2) view folder, $(3) build folder if not the block's own
 define write_views
 	@for session in $(VIEW_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; log=$(BUILD_ROOT)/$(1)/logs/abstract_$${corner}_$$mode.log; \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(or $(3),$(BUILD_ROOT)/$(1))/logs/abstract_$${corner}_$$mode.log; \
 	  echo "views of $(1) at $$corner in $$mode mode, log in $$log"; \
-	  CORNERS=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(2) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) \
+	  CORNERS=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(2) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(or $(3),$(BUILD_ROOT)/$(1)) \
 	    $(PNR) flow/abstract.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
 endef
@@ -354,6 +354,21 @@ $(ECO_BUILD)/7_finish.gds: $(ECO_BUILD)/stamps/eco_gds.sum
 
 eco-engine: $(ECO_BUILD)/7_finish.gds $(ECO_BUILD)/1_synth.v
 
+# The release's top views come from the revision's database, written as
+# the base's are.
+ECO_VIEW_DIR = $(ECO_BUILD)/views
+ECO_VIEWS = $(ENGINE_VIEWS:$(ENGINE_VIEW_DIR)/%=$(ECO_VIEW_DIR)/%)
+
+$(ECO_BUILD)/stamps/views.sum: FORCE $(ECO_BUILD)/7_finish.odb
+	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
+	  flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(ECO_BUILD)/7_finish.odb
+
+$(ECO_VIEWS) &: $(ECO_BUILD)/stamps/views.sum
+	$(call write_views,lpm_engine,$(ECO_VIEW_DIR),$(ECO_BUILD))
+
+views-engine-eco: $(ECO_VIEWS)
+.PHONY: views-engine-eco
+
 .PHONY: eco-engine
 
 # PICTURE
@@ -489,16 +504,24 @@ check-level-power:
 	python3 -B scripts/check_level_power.py $(ENGINE_SIGNOFF_DIR) --block lpm_slice --block-report $(SLICE_SIGNOFF_REPORT)
 .PHONY: check-level-power
 
+# The revision ECO is made on the base's final top and signed off after it,
+# one top run at a time, and its netlist takes the netlist checks again.
+ECO_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine-eco
+
 signoff:
-	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine
+	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD)
 	$(MAKE) gds-slice
 	$(MAKE) views-slice
 	$(MAKE) gds-engine
 	$(MAKE) check-sources-engine
 	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
 	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
+	$(MAKE) eco-engine
+	signoff run $(SIGNOFF_DIR)/lpm_engine-eco.toml
 	$(MAKE) check-level-power
+	$(MAKE) check-level-power ENGINE_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 	$(MAKE) -k checks
+	$(MAKE) -k checks-eco
 	$(MAKE) views
 
 # HAND-OFF VIEWS
@@ -508,12 +531,15 @@ signoff:
 # view checks below run on the copies.
 HANDOFF_DIR ?= $(BUILD_ROOT)/views
 
-# $(1) block, $(2) view folder: pairs of source and hand-off name
-handoff_files = $(foreach type,gds v spef odb def,$(BUILD_ROOT)/$(1)/7_finish.$(type):$(1).$(type)) \
+# $(1) block, $(2) view folder, $(3) build folder: pairs of source and hand-off name
+handoff_files = $(foreach type,gds v spef odb def,$(3)/7_finish.$(type):$(1).$(type)) \
   $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_func.sdc $(1)_shift.sdc,$(2)/$(name):$(name))
-HANDOFF_FILES = $(call handoff_files,lpm_slice,$(SLICE_VIEW_DIR)) $(call handoff_files,lpm_engine,$(ENGINE_VIEW_DIR))
+HANDOFF_FILES = $(call handoff_files,lpm_slice,$(SLICE_VIEW_DIR),$(BUILD_ROOT)/lpm_slice) \
+  $(call handoff_files,lpm_engine,$(ECO_VIEW_DIR),$(ECO_BUILD))
 
-views: gds-slice views-slice gds-engine views-engine
+# The top is handed off as revision 1, and the base's views stay buildable
+# by views-engine.
+views: gds-slice views-slice eco-engine views-engine-eco
 	@for pair in $(HANDOFF_FILES); do \
 	  test -s $${pair%%:*} || { echo "hand-off view missing: $${pair%%:*}"; exit 1; }; \
 	done

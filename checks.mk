@@ -12,11 +12,21 @@ ENGINE_SPEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.spef
 SLICE_CHAIN_REPORT ?= $(BUILD_ROOT)/lpm_slice/reports/scan_chains.txt
 ENGINE_CHAIN_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/lpm_engine/reports/scan_chains.txt) $(BUILD_ROOT)/lpm_engine/logs/place.log)
 
-.PHONY: checks check-sims check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
+.PHONY: checks checks-eco check-sims check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
 .PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
 
 checks: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
   check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
+
+# The revision ECO's netlist takes every check that its change can move.
+# The spare check stays on the base, where no spare is used yet.
+ECO_CHECKS = check-scan-engine check-reset-x check-mbist-netlist check-flat-timing check-clock-engine check-slvt \
+  check-ir-hotspots
+
+checks-eco:
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_DIR=$(BUILD_ROOT)/checks/eco \
+	  ENGINE_NETLIST=$(BUILD_ROOT)/lpm_engine-eco/7_finish.v ENGINE_SPEF=$(BUILD_ROOT)/lpm_engine-eco/7_finish.spef \
+	  ENGINE_DEF=$(BUILD_ROOT)/lpm_engine-eco/7_finish.def ENGINE_IR_DIR=$(BUILD_ROOT)/signoff/lpm_engine-eco/ir
 
 # CELL MODELS
 CELL_MODELS = $(CHECK_DIR)/cells/cells.f
