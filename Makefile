@@ -440,9 +440,10 @@ early-engine: $(BUILD_ROOT)/lpm_engine/1_synth.v
 # BENCH_RUN, the long run without the workload's response stall, the
 # workload with probes that count SRAM and context activity in every slice,
 # and the power virus with those probes and the round-robin checks.
-# BENCH_RTL can name a changed copy of an RTL file.
+# BENCH_RTL and BENCH_TB can name changed copies of RTL and bench files.
 BENCH_DIR ?= $(BUILD_ROOT)/bench
 BENCH_RTL ?= $(ENGINE_RTL)
+BENCH_TB ?= $(sort $(wildcard tb/*.sv))
 BENCH_RUN ?= +test=workload
 LONG_CYCLES ?= 20000
 ACTIVITY_PROBE ?= tests/probe_pkg.sv tests/activity_probe.sv
@@ -454,7 +455,7 @@ VIRUS_PLUSARGS ?=
 define bench_run
 	@$(MAKE) --no-print-directory $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(BENCH_RTL) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv)) \
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(BENCH_RTL) $(sort $(wildcard model/*.sv)) $(BENCH_TB) \
 	  $(2) > $(BENCH_DIR)/$(1).f
 	@echo "bench run $(3), log in $(BENCH_DIR)/$(1).log"
 	@scripts/sim_check.sh $(BENCH_DIR)/$(1).log "BENCH PASS" $(BENCH_DIR)/$(1).f lpm_tb $(3)

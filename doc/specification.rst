@@ -449,9 +449,9 @@ They carry two lookups a cycle, 0.25 a slice under an even spread, while a satur
 One slice can be saturated, though, when every call homes on it, so each level is measured at the worst case of its own that the ports can reach.
 
 - The slice's power comes from the bench run ``virus``. Every call homes on ``u_slice0``, both request ports offer a call in every cycle, keys are random 32-bit values, the packet bus carries fresh random data in every cycle, and sign-off takes the run's window of 2,000 cycles after a ramp of 600.
-- The top's power comes from the workload run, which holds both request ports, both response ports and the packet bus at their ceiling, and each slice copy counts with the power of the slice's virus run.
+- The top's power comes from the ceiling window of the workload run, which holds both request ports, both response ports, the packet bus and the redirect path at their ceiling, and each slice copy counts with the power of the slice's virus run.
 
-No traffic through the ports can drive a slice harder than its own contexts allow, and the workload keeps the top's ports and packet bus at their ceiling, so the top's figure bounds any traffic that the ports can carry, with the redirect path as the one exception noted below.
+No traffic through the ports can drive a slice harder than its own contexts allow, and the ceiling window keeps every path of the top's own cells at its ceiling, so the top's figure bounds any traffic that the ports can carry.
 
 Every slice holds the same full tries, written by broadcast.
 Sixteen LPM maps have their roots at node words 0 to 15, and levels 1 to 7 each take a block of 144 node words whose nodes have every external bit set, with child arrays that overlap so that every word is some node's child.
@@ -507,8 +507,42 @@ What the virus still leaves short of the requirements' wording:
 
 - The node banks read at 0.67 of the full rate, not near it. The slice's contexts are the limit, not the ports or the intake: a request waits in every cycle of the window, and only the reserved context is ever free. Full rate would need about 25 busy contexts, above the accepted range of ``THREADS``.
 - Only one slice runs at the virus at a time. The top counts all eight copies at that power, which no traffic through the ports can reach.
-- The workload leaves the redirect path idle. With the maps run's outer-map calls at full rate, the top's own cells draw 39.94 mW against 35.16 mW in the workload, and the top's drop is 5.64 mV on VDD and 6.25 mV on VSS against 5.92 mV and 6.17 mV (Static IR drop notes, doc/ir.rst, section Redirects at full rate). Sign-off keeps the workload for the top.
 - Sign-off takes the SRAM power from the fixed estimates of 1.5 mW for each node bank, 0.9 mW for each result bank and 0.4 mW for each descriptor bank, 7.3 mW a slice, whatever the read rate. If they are full-rate figures, the node banks at 0.67 of full rate draw about two thirds of their 6.0 mW, and the IR figures hold that difference as margin.
+
+Ceiling window of the top
+"""""""""""""""""""""""""
+
+The workload run goes on after its own window with a second window of 2,000 cycles on the same tries, and the top's sign-off power takes it (``ceiling_window_start_ns`` to ``ceiling_window_end_ns``).
+Both request ports offer a call in every cycle, both response ports never stall, and the packet bus carries fresh random data in every cycle, as in the workload.
+Each call goes through an outer map whose slot names the slice two on from its home slice, so the two ports' targets always lie in opposite rows.
+The central arbiter forwards up to two redirects a cycle, one into each row, which matches the two calls a cycle of the request ports.
+The redirect path can therefore carry every call, and no plain lookups are needed to keep the ports full.
+Each slice is the home of a quarter of the calls and walks a quarter of them.
+The run prints the rates below and fails if any of them falls short of its bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, in the ceiling window
+     - Bound
+     - Measured, sign-off's bench
+   * - calls taken, a cycle on each request port
+     - 0.99, with request ready high in every cycle
+     - 1.000 and 1.000
+   * - responses, a cycle on each response port
+     - 0.99
+     - 1.000 and 1.000
+   * - redirects, a cycle
+     - 1.96
+     - 2.000
+   * - walks, a cycle in each slice
+     - 0.22
+     - 0.250 in every slice
+   * - packet bus input, share of the 512 data bits that toggle a cycle
+     - 0.45, valid in every cycle
+     - 0.500, valid in 2,000 of 2,000 cycles
+
+A plusarg (``+ceiling_outer=PERCENT``) sends only that share of the calls through outer maps and the rest as plain lookups, with the redirect bound scaled to match, for comparisons outside sign-off.
 
 Top grid
 ^^^^^^^^

@@ -111,8 +111,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 
 [power]
 workload = "test=workload"
-from_ns = "workload_window_start_ns"
-to_ns = "workload_window_end_ns"
+from_ns = "ceiling_window_start_ns"
+to_ns = "ceiling_window_end_ns"
 
 [[crossing]]
 scheme = "reset"

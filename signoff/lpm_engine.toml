@@ -82,10 +82,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
+# Both ports, the packet bus and the redirect path at their ceiling, after the workload's own window
 [power]
 workload = "test=workload"
-from_ns = "workload_window_start_ns"
-to_ns = "workload_window_end_ns"
+from_ns = "ceiling_window_start_ns"
+to_ns = "ceiling_window_end_ns"
 
 [[crossing]]
 scheme = "reset"

@@ -54,8 +54,9 @@ names = ["test_mode"]
 reason = "the slice has no reset synchronizer or clock mux of its own: it registers the top's synchronized reset, and its clock gates take scan_en as test enable, so test_mode of the slice port table has no load inside the slice"
 
 # The slice's power is that of the virus run, which saturates u_slice0. The
-# top keeps the workload, so its own cells run at the ports' ceiling and
-# each copy counts with this saturated power.
+# top takes the workload run's ceiling window, in which its own cells run
+# with the ports and the redirect path full, and each copy counts with this
+# saturated power.
 [power]
 workload = "test=virus"
 from_ns = "virus_window_start_ns"
