@@ -6,6 +6,7 @@ Each row below is a fault that was shown with a failing case, the fix taken into
 Rows R2-1 to R2-3 come from a second reading of the plan, which found them by reasoning alone.
 Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (the specification's Power section) against the requirements, made apart from the grid's design, which recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
 Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requirements' power virus, size estimates and routing goals.
+Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the revision ECO) against the requirements and the project at release 1.1, and rows R5-9 to R5-15 from the findings of that release's work.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,83 @@ Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requi
      - minor
      - ``make picture-ir`` labels the scale in mV.
      - The map in doc/ir.rst, drawn from the release run.
+   * - R5-1
+     - A spare flip-flop in the placed slice fails the floorplan check's scan rule (no scan twin, or a scan flop on no chain), and stitching before the spares are made would put them on chains.
+     - high
+     - Spares carry the prefix ``spare_``, by which scan insertion, chain stitching and the floorplan check's scan rule leave them out, and the check counts them apart.
+     - ``make check-floorplan-slice`` and ``check-floorplan-engine``; bad cases ``tests/cases/floorplan_spare_on_chain.tcl`` and ``floorplan_plain_flop.tcl`` fail it; scan shift through every chain on the final netlists.
+   * - R5-2
+     - The ECO configuration might fail the lock for lack of a locked limits file of its own name.
+     - none (checked, not a fault)
+     - signoff/lpm_engine-eco.toml is named as a variant of the top and includes the top's locked limits file.
+     - ``signoff run signoff/lpm_engine-eco.toml --only lock``, also in CI.
+   * - R5-3
+     - The reference model reads ``0x8001`` as 0 and the tables run checks it as an unused address, so the bench fails on the revised RTL.
+     - medium
+     - The bench and model patch (eco/rev1_bench.patch) gives the model the revision's read and the bench the new IDCODE, and the tables run reads ``0x8001`` before and after writes to it.
+     - The ECO configuration's bench in CI; the same patch on the base RTL fails the tap, tables and resets runs (runs/lpm_engine-eco-rev1.rst).
+   * - R5-4
+     - Starting the ECO from the routed database and finishing as the base does places fill and decaps again and adds thousands of cells, failing the no-added-cell goal and the base layers.
+     - medium
+     - The ECO starts from the base's final database with its fill and decaps, and its finish places no filler.
+     - The ECO configuration's frozen check (placement, base layers) and its goals on cells added, removed and moved.
+   * - R5-5
+     - An incremental route moves neighbouring wires and clock trunks, so masks change beyond the rewiring while the frozen check still passes.
+     - medium
+     - The changed nets are routed in a scratch session in which every other net is special wiring, and only their routes are spliced into the DEF. ``[frozen]`` ``layers`` lists every mask that the ECO leaves unchanged.
+     - The frozen check with its layers, and its figure nets_rerouted (50, the changed nets alone).
+   * - R5-6
+     - A revision constant in a package that the slice also reads would change the slice's RTL under the ECO top.
+     - minor
+     - The IDCODE stays in the TAP and reaches the register port by a port of the top's own modules.
+     - The levels check of the ECO configuration.
+   * - R5-7
+     - Sign-off's bench has 11 of its 12 runs.
+     - minor
+     - The revision's checks and the ceiling power window go into existing runs (tap, tables, resets and workload), so no run is added.
+     - The design check (11 runs, at most 12).
+   * - R5-8
+     - The top's overflow count moves with the placement seed.
+     - minor
+     - Global placement takes a fixed seed, and every overflow fix and the spare islands are judged over seeds 1 to 3.
+     - runs/lpm_engine-overflow-2.rst and runs/spares-1.rst.
+   * - R5-9
+     - The top's sign-off power came from the workload, which sends no outer-map call, so the redirect path was idle and its 4.5 mW was missing from the top's power and IR.
+     - minor
+     - A ceiling window in the workload run: both request and response ports full, two redirects a cycle and the packet bus toggling every cycle, each rate checked against a bound. Both top configurations take their power from it.
+     - Bench run ``test=workload`` (ceiling FIGURE lines); bad cases ``tests/cases/redirect_one_a_cycle.patch`` and ``ceiling_packet_gaps.patch`` fail it; the top's power and ir checks.
+   * - R5-10
+     - The virus reads the node banks at 0.667 of full rate, so the IR figures do not show a full-rate case.
+     - minor
+     - doc/ir.rst gives an estimate of each level's power, drop and worst hot spot with every node bank at full rate, scaled from the virus run.
+     - The estimate in doc/ir.rst (no run: the slice's 17 working contexts cannot drive the banks faster).
+   * - R5-11
+     - The top's overflow count mostly shows where the router stopped: a pass that keeps one edge with more wires than free tracks runs every iteration and ends near 10 markers, while a pass without one stops early near 40, so clearing the slices' clock-pin edge raised the count.
+     - minor
+     - None in the flow. The record counts both figures, and the README keeps the best standing figure and its cause.
+     - runs/lpm_engine-overflow-2.rst.
+   * - R5-12
+     - With one island each, 90% of the node-step decoders' and the table port's registers lie 33 to 66 um from a spare, against 6 to 37 um elsewhere.
+     - minor
+     - None: a second island there would add about 0.4% cells. The specification states the reach.
+     - The floorplan check's reach figures for each region.
+   * - R5-13
+     - The slice's setup slack fell from +38.5 ps to +23.3 ps with the spares in, on a path with no spare on it.
+     - minor
+     - None: three slice layouts gave 14.8 to 26.2 ps at the flow's finish, so we read it as repair moving with the netlist.
+     - The slice's sign-off (runs/spares-1.rst).
+   * - R5-14
+     - The revision's branches onto existing M5 trunks change M4, M5, V3 and V4, beyond the M1 to M3 that the new nets are held to.
+     - minor
+     - ``[frozen]`` ``layers`` names every mask from V5 up, and the record names M1 to M5 and V1 to V4 as changed.
+     - The ECO configuration's frozen check.
+   * - R5-15
+     - The ECO script reuses four decode nets of the base by their synthesis names, which a new base would rename.
+     - minor
+     - The script checks each net by the registers in its fan-in before using it and stops otherwise.
+     - ``make eco-engine`` on the base (runs/lpm_engine-eco-rev1.rst).
+   * - R5-16
+     - Two hand-made mutants of the revision's read survive the revision bench: the write condition stuck at 1, which only puts the IDCODE on ``cfg_rdata`` during a write's acknowledge, where the interface leaves the data undefined, and ``launch`` stuck at 1 in the read's term, which showed no change at the pins.
+     - minor
+     - None. Sign-off's own mutant draw landed on neither changed path in the base or the revision, and both draws pass.
+     - The ECO configuration's bench, coverage and mutants (runs/lpm_engine-eco-rev1.rst).

@@ -1,4 +1,13 @@
 name,figure,value
+lpm_engine,bench_ceiling_lookups_per_kcycle,2000
+lpm_engine,bench_ceiling_packet_toggles_per_bit_cycle,0.5
+lpm_engine,bench_ceiling_port0_calls_per_cycle,1
+lpm_engine,bench_ceiling_port0_responses_per_cycle,1
+lpm_engine,bench_ceiling_port1_calls_per_cycle,1
+lpm_engine,bench_ceiling_port1_responses_per_cycle,1
+lpm_engine,bench_ceiling_redirects_per_cycle,2
+lpm_engine,bench_ceiling_window_end_ns,51173.2
+lpm_engine,bench_ceiling_window_start_ns,49398.1
 lpm_engine,bench_lookups_per_kcycle,2000
 lpm_engine,bench_random_lookups_per_kcycle,1743
 lpm_engine,bench_redirect_lookups_per_kcycle,1998
@@ -20,19 +29,71 @@ lpm_engine,bench_virus_window_end_ns,45366.6
 lpm_engine,bench_virus_window_start_ns,43591.5
 lpm_engine,bench_workload_window_end_ns,47508.4
 lpm_engine,bench_workload_window_start_ns,45733.3
-lpm_engine,cell_area_um2,6963.15
+lpm_engine,cell_area_um2,6876.82
 lpm_engine,core_area_um2,150841
 lpm_engine,die_area_um2,152526
 lpm_engine,excepted_endpoints,1492
 lpm_engine,exceptions,15
-lpm_engine,hold_slack_ns,0.008925
+lpm_engine,hold_slack_ns,0.005641
 lpm_engine,max_delays_ns,9.8888
 lpm_engine,period_ns,0.8888
-lpm_engine,power_mw,169.789
-lpm_engine,setup_slack_ns,0.040521
+lpm_engine,power_mw,175.577
+lpm_engine,setup_slack_ns,0.040162
 lpm_engine,synth_cells,30337
 lpm_engine,timed_endpoints,45642
-lpm_engine,wire_length_um,976609
+lpm_engine,wire_length_um,983307
+lpm_engine-eco,bench_ceiling_lookups_per_kcycle,2000
+lpm_engine-eco,bench_ceiling_packet_toggles_per_bit_cycle,0.5
+lpm_engine-eco,bench_ceiling_port0_calls_per_cycle,1
+lpm_engine-eco,bench_ceiling_port0_responses_per_cycle,1
+lpm_engine-eco,bench_ceiling_port1_calls_per_cycle,1
+lpm_engine-eco,bench_ceiling_port1_responses_per_cycle,1
+lpm_engine-eco,bench_ceiling_redirects_per_cycle,2
+lpm_engine-eco,bench_ceiling_window_end_ns,51173.2
+lpm_engine-eco,bench_ceiling_window_start_ns,49398.1
+lpm_engine-eco,bench_lookups_per_kcycle,2000
+lpm_engine-eco,bench_random_lookups_per_kcycle,1743
+lpm_engine-eco,bench_redirect_lookups_per_kcycle,1998
+lpm_engine-eco,bench_redirect_window_end_ns,15390.4
+lpm_engine-eco,bench_redirect_window_start_ns,14503.3
+lpm_engine-eco,bench_virus_descriptor_reads_per_cycle,0.334
+lpm_engine-eco,bench_virus_latency_bound_cycles,634
+lpm_engine-eco,bench_virus_latency_least_cycles,57
+lpm_engine-eco,bench_virus_latency_most_cycles,114
+lpm_engine-eco,bench_virus_lookups_per_cycle,0.334
+lpm_engine-eco,bench_virus_node_bank0_reads_per_cycle,0.668
+lpm_engine-eco,bench_virus_node_bank1_reads_per_cycle,0.653
+lpm_engine-eco,bench_virus_node_bank2_reads_per_cycle,0.676
+lpm_engine-eco,bench_virus_node_bank3_reads_per_cycle,0.67
+lpm_engine-eco,bench_virus_node_reads_per_bank_cycle,0.667
+lpm_engine-eco,bench_virus_packet_toggles_per_bit_cycle,0.499
+lpm_engine-eco,bench_virus_result_reads_per_cycle,0.334
+lpm_engine-eco,bench_virus_window_end_ns,45366.6
+lpm_engine-eco,bench_virus_window_start_ns,43591.5
+lpm_engine-eco,bench_workload_window_end_ns,47508.4
+lpm_engine-eco,bench_workload_window_start_ns,45733.3
+lpm_engine-eco,cell_area_um2,6876.82
+lpm_engine-eco,core_area_um2,150841
+lpm_engine-eco,die_area_um2,152526
+lpm_engine-eco,excepted_endpoints,1520
+lpm_engine-eco,exceptions,15
+lpm_engine-eco,hold_slack_ns,0.005427
+lpm_engine-eco,max_delays_ns,9.8888
+lpm_engine-eco,period_ns,0.8888
+lpm_engine-eco,power_mw,175.577
+lpm_engine-eco,setup_slack_ns,0.040161
+lpm_engine-eco,synth_cells,30444
+lpm_engine-eco,timed_endpoints,45642
+lpm_engine-eco,wire_length_um,983667
+lpm_slice,bench_ceiling_lookups_per_kcycle,2000
+lpm_slice,bench_ceiling_packet_toggles_per_bit_cycle,0.5
+lpm_slice,bench_ceiling_port0_calls_per_cycle,1
+lpm_slice,bench_ceiling_port0_responses_per_cycle,1
+lpm_slice,bench_ceiling_port1_calls_per_cycle,1
+lpm_slice,bench_ceiling_port1_responses_per_cycle,1
+lpm_slice,bench_ceiling_redirects_per_cycle,2
+lpm_slice,bench_ceiling_window_end_ns,51173.2
+lpm_slice,bench_ceiling_window_start_ns,49398.1
 lpm_slice,bench_lookups_per_kcycle,2000
 lpm_slice,bench_random_lookups_per_kcycle,1743
 lpm_slice,bench_redirect_lookups_per_kcycle,1998
@@ -54,15 +115,15 @@ lpm_slice,bench_virus_window_end_ns,45366.6
 lpm_slice,bench_virus_window_start_ns,43591.5
 lpm_slice,bench_workload_window_end_ns,47508.4
 lpm_slice,bench_workload_window_start_ns,45733.3
-lpm_slice,cell_area_um2,3485.93
+lpm_slice,cell_area_um2,3536.66
 lpm_slice,core_area_um2,12299
 lpm_slice,die_area_um2,12796.6
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,1
-lpm_slice,hold_slack_ns,0.011188
+lpm_slice,hold_slack_ns,0.011458
 lpm_slice,period_ns,0.8888
-lpm_slice,power_mw,16.8281
-lpm_slice,setup_slack_ns,0.038536
+lpm_slice,power_mw,17.0415
+lpm_slice,setup_slack_ns,0.023253
 lpm_slice,synth_cells,18063
 lpm_slice,timed_endpoints,20546
-lpm_slice,wire_length_um,205393
+lpm_slice,wire_length_um,203930
