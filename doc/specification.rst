@@ -596,7 +596,7 @@ That is about 4 to 5 mV a rail against the top's 13.4 mV, on a uniform bump latt
 The load is not uniform, since most of a slice copy's straps lie at its node banks, at the die's north and south ends, about 30 um beyond the last bump row.
 A mesh model with the real load places gives about 5 mV at the bank ends of the corner slices and 3 to 3.6 mV in the band, so we expect about 5 to 6 mV (0.7 to 0.9%), worst at the corner slices' ends or in the hub.
 Doubling the slices' logic power, in case the power virus runs the banks harder than the workload, would give about 9 mV.
-With each slice copy at its virus power, release 1.1 measured 5.92 mV on VDD and 6.17 mV on VSS, worst in the centre channel between the north slices.
+With each slice copy at its virus power and the top at its ceiling window, release 1.2 measured 5.73 mV on VDD and 5.97 mV on VSS, worst in the centre channel between the north slices and in the hub.
 The first grid, a pair of 1.6 um straps under each bump row and column, had a share of 3.2% and 12.5 ohm/sq a net, so its spreading term alone was about 20 mV.
 Its sign-off figure of 134 mV on VDD came from the feed, not the mesh (see the record of the top's IR cause in runs/).
 
@@ -604,9 +604,9 @@ Sign-off is fed at the bumps.
 A bump's pad contacts every M9 strap of its net that lies wholly under the 16 um pad, so the power grid stage writes feed points 2 um apart along the middle 12 um of each such strap.
 Every bump has two straps of its own net under its pad, which gives 14 points a bump and 392 a rail.
 
-The hot spots are judged at 1.25 times sign-off's power, the slice's at the virus and the top's at the workload with each copy at the virus: the top's drop at a slice copy's pins plus the slice's own drop at its node banks, node-step decoders and the clock buffers beside them must stay within 21 mV a rail.
+The hot spots are judged at 1.25 times sign-off's power, the slice's at the virus and the top's at its ceiling window with each copy at the virus: the top's drop at a slice copy's pins plus the slice's own drop at its node banks, node-step decoders and the clock buffers beside them must stay within 21 mV a rail.
 Sign-off gives each slice copy one node at its centre, so the hot-spot check takes the worse of that node and the top's cells within 10 um of the copy, which covers the copy's ends.
-With about 7 mV from the top and 2.4 mV from the slice at 1.25 times, we expect about 10 mV, and release 1.1 measured 9.91 mV at worst.
+With about 7 mV from the top and 2.4 mV from the slice at 1.25 times, we expect about 10 mV, and release 1.2 measured 9.48 mV at worst.
 
 Test
 ----

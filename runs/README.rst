@@ -369,3 +369,33 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 22,790 and 44,610 cells
      - spares-1.rst
+   * - revision ECO on the spare-cell base, first whole sign-off, before the bench patch
+     - top, revision 1
+     - sign-off, SIGNOFF FAIL on bench, coverage, mutants, gatesim (the bench still expected revision 0), levels and record
+     - +40.2
+     - 0
+     - +5.4
+     - -
+     - 0
+     - 0 cells added, 50 nets rerouted
+     - lpm_engine-eco-rev1.rst
+   * - record runs of both levels and the revision, partial sign-off with ``--record``
+     - slice, top, revision 1
+     - sign-off, partial; the top's first power run counted the slices at 0 mW, because no whole slice run stood in the folder, and was renewed after one
+     - +23.3, +40.2
+     - 0
+     - +11.5, +5.6
+     - -
+     - -
+     - 17.04 mW and 175.58 mW
+     - release-4.rst
+   * - release 1.2: ``make signoff`` from a fresh clone of f37e0e4, then ``--release`` on each configuration
+     - slice, top, revision 1
+     - SIGNOFF PASS for all three
+     - +23.3, +40.2, +40.2
+     - 0
+     - +11.5, +5.6, +5.4
+     - 1 (9 edges over adjusted capacity)
+     - 0
+     - 22,790 and 44,610 cells; revision 1 the same
+     - release-4.rst

@@ -6,7 +6,7 @@ We made it on the base's final top database, with its fill and decaps in place, 
 The RTL change is the patch in ``eco/``, which ORs a term into the next state of each changed register and leaves the old next state as it was.
 The layout flow is ``make eco-engine`` (``flow/lpm_engine-eco/``), which writes ``build/lpm_engine-eco/7_finish.*``.
 
-This record is a draft. The base was the spare-cell layout of both levels as built at the time of the run, not yet a released one.
+The figures below come from the first runs on the spare-cell base, before the release; the release's own figures are in runs/release-4.rst and match them.
 
 Changed cones
 -------------
@@ -86,9 +86,7 @@ DRT-1231 did not appear.
 Masks changed
 -------------
 
-``make check-eco-engine`` compares the ECO with the base.
-Its DEF comparison finds every section but NETS equal, and only the 50 listed nets differ.
-Its GDS comparison finds M1 to M4 and V1 to V4 changed, and every other layer equal:
+While the flow was written, a comparison of the ECO's DEF with the base's found every section but NETS equal and only the 50 listed nets changed, and an XOR of the two GDS files found M1 to M4 and V1 to V4 changed and every other layer equal:
 
 ::
 
@@ -101,6 +99,7 @@ Its GDS comparison finds M1 to M4 and V1 to V4 changed, and every other layer eq
    M4 drawing       40/0        0.0020 um2 in 1 pieces
    V4 drawing       45/0        0.0006 um2 in 1 pieces
 
+Those comparisons were scripts of the trial and are not part of the flow, since sign-off's frozen check judges the same things (netlist, placement, base layers and the listed masks, with nets_rerouted as its figure).
 Sign-off's frozen check counts the VIA45 as a change of M5 too, though its cover lies inside the existing trunk:
 
 ::
