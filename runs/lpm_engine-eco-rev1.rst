@@ -192,9 +192,16 @@ The top's power in this run (34.7 mW) leaves the slices out for the same reason.
 The base's figures are those of the spare-cell layout's own sign-off run.
 The ECO's synthesized cells are those of the patched RTL.
 
-Open items
-----------
+Release run
+-----------
 
-- The bench patch (IDCODE and the read of ``0x8001``), then a run with ``--record``.
-- The slice's own sign-off in the build folder that the ECO's run reads, for the levels check and the slices' power.
-- M4, M5, V3 and V4 change only for the branch onto ``_31481_``'s trunk. A join kept below M4 would leave them as they were.
+With the bench patch (``eco/rev1_bench.patch``) and a record of the revision's figures, the release 1.2 run of ``make signoff`` gave ``SIGNOFF PASS lpm_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults`` (runs/release-4.rst).
+Its bench, coverage, mutants and gate simulation pass on the patched RTL and on both netlists, the levels check finds the slice's run of the same build, and the frozen figures are those above: 0 cells added, removed, resized or moved and 50 nets rerouted.
+The netlist checks on the revision (scan shift through all 196 chains, MBIST through the TAP, the four-state reset, flat timing, the clock tree, the SLVT share and the hot spots) passed in the same run.
+Sign-off's mutant draw landed on neither changed path, so the changed lines are covered by the bench's own checks (the tap, tables and resets runs) and by hand-made mutants, two of which survive (doc/design_review.rst, R5-16).
+
+Not done
+--------
+
+- M4, M5, V3 and V4 change only for the branch onto ``_31481_``'s trunk. A join kept below M4 would leave them as they were, and was not tried.
+- The inverter that drove the old D of ``dr_shift[28]`` is left without a load.
