@@ -399,3 +399,13 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 22,790 and 44,610 cells; revision 1 the same
      - release-4.rst
+   * - first release run of the top beside the revision's sign-off, every core
+     - top
+     - stopped by our memory watchdog at 3 GB free, nothing judged as failed; run again at ``-j 4``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-4.rst

@@ -116,3 +116,20 @@ The spare check is not run on revision 1, since it fails a used spare by design.
 Release runs
 ------------
 
+``signoff run --release`` on each configuration of the same build, each into its own output folder:
+
+::
+
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lpm_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's release run went beside the top's sign-off in ``make signoff`` and passed.
+The first release run of the top, started beside the revision's sign-off with every core, was stopped by our own watchdog when free memory fell below 3 GB, before it judged anything that failed.
+It was run again with ``-j 4`` and passed, with the revision's release run, also at ``-j 4``, beside it; their DRC took 76 minutes of the top's run, against 30 alone.
+
+Not run
+-------
+
+- The layout picture was not drawn again; the README's is the 1.1 layout, and the spare islands are too small to show.
+- The Liberty clock-arc figures of the top's views were not read again (doc/integration.rst says so).
