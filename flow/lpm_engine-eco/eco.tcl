@@ -67,8 +67,89 @@ proc input_nets {inst} {
   return $nets
 }
 
-# The registers in a net's fan-in, back to the first register on each path.
-proc fanin_registers {net} {
+# REUSED TERMS
+# A term that the change needs is looked for in the base's logic by what it
+# computes, never by the name that synthesis gave its net: a net whose
+# fan-in registers are exactly the term's registers and whose truth table
+# over those registers equals the term's. Its wiring must lie on the layers
+# that the revision may change, M1 to M5, since a branch onto it is routed
+# there. Without such a net the term is built from spare gates alone.
+
+# A cell output's Liberty function as a Tcl expression over its input pins.
+set function_cache [dict create]
+proc cell_function {master pin} {
+  set key $master/$pin
+  if {[dict exists $::function_cache $key]} { return [dict get $::function_cache $key] }
+  set lib_pin [lindex [get_lib_pins -quiet */$master/$pin] 0]
+  if {$lib_pin eq ""} { error "ECO: no Liberty pin $master/$pin" }
+  set text [get_property $lib_pin function]
+  if {$text eq ""} { error "ECO: $master/$pin has no function" }
+  set tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!*+^()01]|\S} $text]
+  set body ""
+  foreach token $tokens {
+    switch -regexp -- $token {
+      {^[A-Za-z_]} { append body "\$v($token)" }
+      {^[*]$} { append body "&" }
+      {^[+]$} { append body "|" }
+      {^[!^()01]$} { append body $token }
+      default { error "ECO: $master/$pin has a function that this script does not read: $text" }
+    }
+  }
+  dict set ::function_cache $key $body
+  return $body
+}
+
+# The net's value with the registers at the given values (a dict from
+# register name to 0 or 1), the other inputs of its cone being none.
+proc net_value {net values memo_name} {
+  upvar 1 $memo_name memo
+  set name [$net getName]
+  if {[dict exists $memo $name]} { return [dict get $memo $name] }
+  set out [driver $net]
+  set inst [$out getInst]
+  set master [[$inst getMaster] getName]
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {[is_register $inst]} {
+    if {![dict exists $values $inst_name]} { error "ECO: register $inst_name is outside the term" }
+    set bit [dict get $values $inst_name]
+    set pin [[$out getMTerm] getName]
+    set value [dict get {Q 0 QN 1} $pin]
+    set value [expr {$value ? !$bit : $bit}]
+  } else {
+    set body [cell_function $master [[$out getMTerm] getName]]
+    array set v {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} { continue }
+      if {[$iterm getNet] eq "NULL"} { error "ECO: $inst_name/[$mterm getName] is open" }
+      set v([$mterm getName]) [net_value [$iterm getNet] $values memo]
+    }
+    set value [expr [subst -nocommands -nobackslashes $body]]
+    set value [expr {$value ? 1 : 0}]
+  }
+  dict set memo $name $value
+  return $value
+}
+
+# The truth table of a net over registers, as a list of 0 and 1 in the
+# order of the registers' binary count, the first register the lowest bit.
+proc truth_table {net registers} {
+  set table {}
+  set count [llength $registers]
+  for {set row 0} {$row < (1 << $count)} {incr row} {
+    set values [dict create]
+    for {set bit 0} {$bit < $count} {incr bit} {
+      dict set values [lindex $registers $bit] [expr {($row >> $bit) & 1}]
+    }
+    set memo [dict create]
+    lappend table [net_value $net $values memo]
+  }
+  return $table
+}
+
+# The registers in a net's fan-in, or "" as soon as one lies outside the
+# allowed set, so that wide cones are left early.
+proc fanin_within {net allowed} {
   set found {}
   set seen [dict create]
   set todo [list $net]
@@ -76,40 +157,119 @@ proc fanin_registers {net} {
     set todo [lassign $todo current]
     if {[dict exists $seen [$current getName]]} { continue }
     dict set seen [$current getName] 1
-    set inst [[driver $current] getInst]
+    set out ""
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set out $iterm }
+    }
+    # A net driven by a port or by nothing lies outside every term.
+    if {$out eq ""} { return "" }
+    set inst [$out getInst]
     if {[is_register $inst]} {
-      lappend found [string map {\\ {}} [$inst getName]]
+      set name [string map {\\ {}} [$inst getName]]
+      if {$name ni $allowed} { return "" }
+      lappend found $name
     } else {
-      lappend todo {*}[input_nets $inst]
+      set inputs [input_nets $inst]
+      if {![llength $inputs]} { return "" }
+      lappend todo {*}$inputs
     }
   }
   return [lsort -unique $found]
 }
 
-# A decode that synthesis built in the base is reused only if its fan-in is
-# exactly the registers that it must decode.
-proc decode_net {name registers} {
-  set net [find_net $name]
-  set found [fanin_registers $net]
-  if {$found ne [lsort $registers]} {
-    error "ECO: net $name decodes {$found}, expected {[lsort $registers]}"
+# The highest routing level of a net's wiring, 0 without wiring.
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set top 0
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
   }
+  return $top
+}
+set reuse_top_level 5
+set reuse_report {}
+
+# Nets within a few cells downstream of the registers whose fan-in and truth
+# table are the term's. The expected table is a list as truth_table gives.
+proc find_term {label registers expected} {
+  set registers [lsort $registers]
+  set frontier {}
+  foreach register $registers {
+    foreach iterm [[find_inst $register] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set matches {}
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} { continue }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [is_register $inst]} { continue }
+        if {[string match "${::spare_prefix}*" [$inst getName]]} { continue }
+        foreach out [$inst getITerms] {
+          if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    foreach net $next {
+      if {[dict exists $seen [$net getName]]} { continue }
+      if {[fanin_within $net $registers] ne $registers} { continue }
+      if {[truth_table $net $registers] ne $expected} { continue }
+      lappend matches $net
+    }
+    set frontier $next
+  }
+  set usable {}
+  foreach net [lsort -unique $matches] {
+    set top [wire_top_level $net]
+    if {$top <= $::reuse_top_level} {
+      lappend usable [list [$net getName] $net $top]
+    } else {
+      lappend ::reuse_report [format "%-18s %-24s skipped: wiring up to routing level %d" $label [$net getName] $top]
+    }
+  }
+  if {![llength $usable]} {
+    lappend ::reuse_report [format "%-18s %-24s none in the base: built from spares" $label -]
+    return ""
+  }
+  lassign [lindex [lsort -index 0 $usable] 0] name net top
+  lappend ::reuse_report [format "%-18s %-24s reused, fan-in and truth table match, wiring up to routing level %d" $label $name $top]
+  puts "ECO: term $label reused as net $name"
   return $net
 }
 
-# The complement of a net, where the base has an inverter on either side of it.
-proc complement {net} {
-  set inst [[driver $net] getInst]
-  if {[is_inverter $inst]} {
-    return [lindex [input_nets $inst] 0]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_inverter $inst]} {
-      return [[driver_of_inst $inst] getNet]
+# The truth table of an AND of literals, each {register value}: 1 where
+# every register has its value.
+proc and_table {registers literals {invert 0}} {
+  set registers [lsort $registers]
+  set table {}
+  for {set row 0} {$row < (1 << [llength $registers])} {incr row} {
+    set value 1
+    foreach {register wanted} $literals {
+      set bit [expr {($row >> [lsearch -exact $registers $register]) & 1}]
+      if {$bit != $wanted} { set value 0 }
     }
+    lappend table [expr {$invert ? !$value : $value}]
   }
-  error "ECO: no inverter on net [$net getName]"
+  return $table
 }
 
 proc driver_of_inst {inst} {
@@ -251,6 +411,76 @@ proc rewire_d {register net} {
   reconnect [find_iterm $register D] $net
 }
 
+# The complement of a net: the other side of an inverter that the base has
+# on it, or else a spare inverter.
+proc complement {net name} {
+  set inst [[driver $net] getInst]
+  if {[is_inverter $inst]} {
+    return [lindex [input_nets $inst] 0]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_inverter $inst]
+        && ![string match "${::spare_prefix}*" [$inst getName]]} {
+      return [[driver_of_inst $inst] getNet]
+    }
+  }
+  lappend ::reuse_report [format "%-18s %-24s no inverter in the base: a spare inverter" $name [$net getName]]
+  return [gate $name INV [list $net]]
+}
+
+# TERMS FROM SPARES
+# A literal is a register at a value, as {net polarity}: polarity 1 where the
+# net is high when the literal holds. The flops have QN outputs, some Q.
+proc literal {register wanted} {
+  foreach pin {Q QN} {
+    set iterm [[find_inst $register] findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set high_when_one [expr {$pin eq "Q"}]
+      return [list [$iterm getNet] [expr {$wanted ? $high_when_one : !$high_when_one}]]
+    }
+  }
+  error "ECO: register $register has no connected Q or QN"
+}
+
+# The AND of literals as a tree of NAND2 and NOR2 spares, with a spare
+# inverter where two halves differ in polarity.
+proc and_tree {name terms} {
+  if {[llength $terms] == 1} { return [lindex $terms 0] }
+  set half [expr {[llength $terms] / 2}]
+  lassign [and_tree ${name}_a [lrange $terms 0 $half-1]] left left_polarity
+  lassign [and_tree ${name}_b [lrange $terms $half end]] right right_polarity
+  if {$left_polarity != $right_polarity} {
+    if {!$left_polarity} {
+      set left [gate ${name}_ia INV [list $left]]
+    } else {
+      set right [gate ${name}_ib INV [list $right]]
+    }
+    set left_polarity 1
+  }
+  if {$left_polarity} {
+    return [list [gate $name NAND2 [list $left $right]] 0]
+  }
+  return [list [gate $name NOR2 [list $left $right]] 1]
+}
+
+# A term as a net of the wanted polarity: reused from the base, or built.
+# literals are {register value ...}; polarity 0 asks for the term inverted.
+proc term {name literals polarity} {
+  set registers [lsort [dict keys $literals]]
+  set net [find_term $name $registers [and_table $registers $literals [expr {!$polarity}]]]
+  if {$net ne ""} { return $net }
+  set terms {}
+  foreach {register wanted} $literals {
+    lappend terms [literal $register $wanted]
+  }
+  lassign [and_tree $name $terms] net built
+  if {$built != $polarity} {
+    set net [gate ${name}_inv INV [list $net]]
+  }
+  return $net
+}
+
 # TAP: IDCODE BIT 28
 # Revision 1 captures 1 in bit 28 of the IDCODE, so that bit's next state
 # gains the term CAPTURE_DR and IDCODE selected. The flop's D comes from an
@@ -263,8 +493,12 @@ foreach bit {0 1 2 3} {
 }
 set tap_instruction [list {u_tap.instruction[0]$_DFFE_PN1P_} {u_tap.instruction[1]$_DFFE_PN0P_} \
   {u_tap.instruction[2]$_DFFE_PN0P_} {u_tap.instruction[3]$_DFFE_PN0P_}]
-set capture_idcode_n [decode_net _31235_ [concat $tap_state $tap_instruction]]
-set tap_next_n [complement [pin_net $tap_flop D]]
+# CAPTURE_DR is state 6 and IDCODE instruction 1; the term is wanted inverted.
+set capture_idcode [list]
+foreach register $tap_state bit {0 1 1 0} { lappend capture_idcode $register $bit }
+foreach register $tap_instruction bit {1 0 0 0} { lappend capture_idcode $register $bit }
+set capture_idcode_n [term capture_idcode_n $capture_idcode 0]
+set tap_next_n [complement [pin_net $tap_flop D] tap_next_n]
 set tap_d [gate tap_dr28 NAND2 [list $tap_next_n $capture_idcode_n] [list [centre [find_iterm $tap_flop D]]]]
 rewire_d $tap_flop $tap_d
 
@@ -281,11 +515,16 @@ proc qn {register} {
 set launch {u_cfg_port.launch$_DFF_P_}
 set hold_we {u_cfg_port.hold_we$_DFF_P_}
 
-# Zero decodes of the address bits that synthesis built for DRAIN.
-set zero_4_5_8_10 [decode_net _31481_ [list [hold_addr 4] [hold_addr 5] [hold_addr 8] [hold_addr 10]]]
-set zero_6_7_9 [decode_net _30221_ [list [hold_addr 6] [hold_addr 7] [hold_addr 9]]]
-set zero_11_12_13 [decode_net _30355_ [list [hold_addr 11] [hold_addr 12] [hold_addr 13]]]
-set address_0 [complement [qn [hold_addr 0]]]
+# Zero decodes of address bits, which the base builds for DRAIN.
+proc zero_term {name bits} {
+  set literals {}
+  foreach bit $bits { lappend literals [hold_addr $bit] 0 }
+  return [term $name $literals 1]
+}
+set zero_4_5_8_10 [zero_term zero_4_5_8_10 {4 5 8 10}]
+set zero_6_7_9 [zero_term zero_6_7_9 {6 7 9}]
+set zero_11_12_13 [zero_term zero_11_12_13 {11 12 13}]
+set address_0 [complement [qn [hold_addr 0]] address_0]
 
 # AND of ten terms as NAND and NOR levels.
 gate launch_a15 NOR2 [list [qn $launch] [qn [hold_addr 15]]]
@@ -325,6 +564,15 @@ dict for {name how} $changed {
 }
 close $out
 close $listing
+
+set out [open $reports/eco_terms.txt w]
+foreach line $reuse_report {
+  puts $out $line
+}
+close $out
+foreach line $reuse_report {
+  puts "ECO: term $line"
+}
 
 set out [open $reports/eco_spares.txt w]
 puts $out [format "%-22s %-6s %-34s %-26s %8s %8s %7s" gate type spare master x_um y_um from_um]
