@@ -444,7 +444,7 @@ def attribute(module, library, physical):
             missing.append(module.instances[index][1])
             continue
         members = [names[position] for position in range(mask.bit_length()) if mask >> position & 1]
-        attributed.append((kind == "register", members))
+        attributed.append((kind == "register", members, module.instances[index][0]))
     return attributed, missing, own
 
 
@@ -513,19 +513,27 @@ def main():
         fail(f"{args.top} is not flat: it instantiates {', '.join(sorted(nested)[:5])}")
 
     attributed, missing, own = attribute(module, library, re.compile(args.physical))
+    # Spare cells and their ties drive nothing, so no unit takes them: they
+    # form a row of their own.
+    masters = {name: master for master, name, *_ in module.instances}
+    for name in [name for name in missing if plain(name).startswith("spare_")]:
+        attributed.append((False, ["spares"], masters[name]))
+    missing = [name for name in missing if not plain(name).startswith("spare_")]
     if missing:
         fail(f"{len(missing)} cells are attributed to no unit: {', '.join(missing[:5])}")
 
     # Rows
     rows = defaultdict(lambda: [0, 0])
+    slvt = Counter()
     combinations = Counter()
-    for register, members in attributed:
+    for register, members, master in attributed:
         if args.fold:
             members = sorted({member if member == own else folded(member) for member in members})
         row = members[0] if len(members) == 1 else "shared"
         if row == "shared":
             combinations[summary(members)] += 1
         rows[row][0 if register else 1] += 1
+        slvt[row] += master.endswith("_SL")
 
     flops = sum(value[0] for value in rows.values())
     cells = flops + sum(value[1] for value in rows.values())
@@ -534,15 +542,18 @@ def main():
         fail(f"attributed {cells} cells and {flops} flip-flops, "
              f"{args.counter} counts {expected_cells} and {expected_flops}")
 
-    units = [row for row in rows if row not in ("shared", own)]
+    units = [row for row in rows if row not in ("shared", own, "spares")]
     order = sorted(units, key=lambda row: (-sum(rows[row]), natural(row)))
-    order += [row for row in ("shared", own) if row in rows]
+    order += [row for row in ("spares", "shared", own) if row in rows]
     width = max(len(row) for row in order + ["unit"])
-    print(f"{'unit':<{width}}  {'flops':>6}  {'other':>6}  {'total':>6}  {'share':>6}")
+    print(f"{'unit':<{width}}  {'flops':>6}  {'other':>6}  {'total':>6}  {'share':>6}  {'SLVT':>6}  {'of unit':>7}")
     for row in order:
         first, second = rows[row]
-        print(f"{row:<{width}}  {first:>6}  {second:>6}  {first + second:>6}  {100.0 * (first + second) / cells:>5.1f}%")
-    print(f"{'total':<{width}}  {flops:>6}  {cells - flops:>6}  {cells:>6}  100.0%")
+        total = first + second
+        print(f"{row:<{width}}  {first:>6}  {second:>6}  {total:>6}  {100.0 * total / cells:>5.1f}%"
+              f"  {slvt[row]:>6}  {100.0 * slvt[row] / total:>6.1f}%")
+    print(f"{'total':<{width}}  {flops:>6}  {cells - flops:>6}  {cells:>6}  100.0%"
+          f"  {sum(slvt.values()):>6}  {100.0 * sum(slvt.values()) / cells:>6.1f}%")
 
     if args.shared_detail:
         print()
