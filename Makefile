@@ -12,6 +12,20 @@ SIGNOFF_MODE ?= func
 SIGNOFF_DIR ?= signoff
 export SIGNOFF_MODE
 
+# CLOCK PERIOD
+# One layout of each level serves both parts, so it is closed at the
+# faster one: the 1.2 GHz grade's core_clk period in ps. Synthesis, every
+# layout stage, the revision ECO, the views and the project's checks take it
+# from the environment through the SDC, and every stamp counts it, so that a
+# step built at one period is never reused at the other. The SDC's own
+# default is the specification's 888.8 ps, and each sign-off configuration
+# sets the period of its part in its modes.
+GRADE_PERIOD_PS = 833.3
+SPEC_PERIOD_PS = 888.8
+CORE_PERIOD_PS ?= $(GRADE_PERIOD_PS)
+export CORE_PERIOD_PS
+PERIOD_SETTING = core_period=$(CORE_PERIOD_PS)
+
 # KIT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
@@ -86,7 +100,7 @@ $(LIB_DIR)/%.lib: $(LIB_DIR)/stamps/%.sum
 # $(1) block, $(2) build folder, $(3) RTL, $(4) black boxes, $(5) resets
 define synth_rules
 $(2)/stamps/synth.sum: FORCE $(SRAM_LIBS)
-	@$$(stamp) $$@ --setting "$$(call synth_command,$(2)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(5) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
+	@$$(stamp) $$@ --setting "$$(PERIOD_SETTING) $$(call synth_command,$(2)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(5) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
 	  $(3) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS)
 
 $(2)/1_synth.v: $(2)/stamps/synth.sum
@@ -123,14 +137,22 @@ $(BUILD_ROOT)/$(1)/4_place.v: $(BUILD_ROOT)/$(1)/4_place.odb
 	@STAGE=4_place BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/write_netlist.tcl > $(BUILD_ROOT)/$(1)/logs/write_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD_ROOT)/$(1)/logs/write_netlist.log; exit 1; }
 
+# The placed design is checked with the constraints of each part's period.
 check-placed-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
-	@echo "placed checks of $(1), log in $(BUILD_ROOT)/$(1)/logs/check_placed.log"
-	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_placed.tcl > $(BUILD_ROOT)/$(1)/logs/check_placed.log 2>&1 \
-	  || { grep -h "^CHECK\|^macro\|^supply\|^VDD\|^VSS" $(BUILD_ROOT)/$(1)/logs/check_placed.log; exit 1; }
-	@grep -h "^CHECK" $(BUILD_ROOT)/$(1)/logs/check_placed.log
+	@status=0; for period in $$(PART_PERIODS_PS); do \
+	  log=$(BUILD_ROOT)/$(1)/logs/check_placed_$$$$period.log; \
+	  echo "placed checks of $(1) at $$$$period ps, log in $$$$log"; \
+	  CORE_PERIOD_PS=$$$$period BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_placed.tcl > $$$$log 2>&1 \
+	    || { grep -h "^CHECK\|^macro\|^supply\|^VDD\|^VSS" $$$$log; status=1; continue; }; \
+	  grep -h "^CHECK" $$$$log; \
+	done; exit $$$$status
 
 bench-$(2): $(SRAM_LIBS)
 	signoff run $(SIGNOFF_DIR)/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/$(1).bench
+
+# The grade's configuration runs the same bench at its own period.
+bench-$(2)-1200mhz: $(SRAM_LIBS)
+	signoff run $(SIGNOFF_DIR)/$(1)-1200mhz.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/$(1)-1200mhz.bench
 
 check-floorplan-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
 	BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/logs/check_floorplan.log 2>&1 \
@@ -144,7 +166,7 @@ endef
 # $(1) block, $(2) short name, $(3) stage
 define stage_rules
 $(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
-	@$$(stamp) $$@ --setting "$$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
+	@$$(stamp) $$@ --setting "$$(PERIOD_SETTING) $$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
 	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl flow/spares.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
 	  $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
 
@@ -176,21 +198,32 @@ $(eval $(call block_rules,lpm_engine,engine,$(ENGINE_RTL),$(ENGINE_BLACKBOXES),c
 # several corners loaded the fast view takes the slow clock-to-output. The
 # function-mode sessions write the Liberty and the LEF, and a fourth session
 # writes the shift mode's constraints.
+# The function mode's constraints are written once for each part, at its
+# own period, in sessions that write nothing else.
 VIEW_SESSIONS = slow:func fast:func typical:func slow:shift
+PART_PERIODS_PS = $(SPEC_PERIOD_PS) $(GRADE_PERIOD_PS)
+PART_CONSTRAINTS = func_1125mhz.sdc func_1200mhz.sdc shift.sdc
 
 # $(1) block, $(2) view folder, $(3) build folder if not the block's own
 define write_views
-	@for session in $(VIEW_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; log=$(or $(3),$(BUILD_ROOT)/$(1))/logs/abstract_$${corner}_$$mode.log; \
-	  echo "views of $(1) at $$corner in $$mode mode, log in $$log"; \
-	  CORNERS=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(2) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(or $(3),$(BUILD_ROOT)/$(1)) \
+	@for session in $(VIEW_SESSIONS) $(PART_PERIODS_PS:%=slow:func:%); do \
+	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; period=$(CORE_PERIOD_PS); only=0; \
+	  case $$rest in *:*) period=$${rest#*:}; only=1;; esac; \
+	  log=$(or $(3),$(BUILD_ROOT)/$(1))/logs/abstract_$${corner}_$${mode}_$$period.log; \
+	  echo "views of $(1) at $$corner in $$mode mode at $$period ps$$( [ $$only = 1 ] && echo ', constraints only'), log in $$log"; \
+	  CORNERS=$$corner SIGNOFF_MODE=$$mode CORE_PERIOD_PS=$$period VIEW_CONSTRAINTS_ONLY=$$only VIEW_DIR=$(2) \
+	    SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(or $(3),$(BUILD_ROOT)/$(1)) \
 	    $(PNR) flow/abstract.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
 endef
 
-SLICE_CONSTRAINTS = $(SLICE_VIEW_DIR)/lpm_slice_func.sdc $(SLICE_VIEW_DIR)/lpm_slice_shift.sdc
+SLICE_CONSTRAINTS = $(PART_CONSTRAINTS:%=$(SLICE_VIEW_DIR)/lpm_slice_%)
 
-$(SLICE_VIEWS) $(SLICE_CONSTRAINTS) &: $(BUILD_ROOT)/lpm_slice/7_finish.odb flow/abstract.tcl flow/setup.tcl constraints/lpm_slice.sdc
+$(BUILD_ROOT)/lpm_slice/stamps/views.sum: FORCE $(BUILD_ROOT)/lpm_slice/7_finish.odb
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PART_PERIODS_PS) $(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
+	  flow/abstract.tcl flow/setup.tcl constraints/lpm_slice.sdc $(BUILD_ROOT)/lpm_slice/7_finish.odb
+
+$(SLICE_VIEWS) $(SLICE_CONSTRAINTS) &: $(BUILD_ROOT)/lpm_slice/stamps/views.sum
 	$(call write_views,lpm_slice,$(SLICE_VIEW_DIR))
 
 views-slice: $(SLICE_VIEWS) $(SLICE_CONSTRAINTS)
@@ -238,10 +271,10 @@ gds-engine: $(BUILD_ROOT)/lpm_engine/7_finish.gds
 # slice's are.
 ENGINE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_engine/views
 ENGINE_VIEWS = $(ENGINE_VIEW_DIR)/lpm_engine.lef $(foreach corner,slow fast typical,$(ENGINE_VIEW_DIR)/lpm_engine_$(corner).lib) \
-  $(ENGINE_VIEW_DIR)/lpm_engine_func.sdc $(ENGINE_VIEW_DIR)/lpm_engine_shift.sdc
+  $(PART_CONSTRAINTS:%=$(ENGINE_VIEW_DIR)/lpm_engine_%)
 
 $(BUILD_ROOT)/lpm_engine/stamps/views.sum: FORCE $(BUILD_ROOT)/lpm_engine/7_finish.odb
-	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PART_PERIODS_PS) $(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
 	  flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(BUILD_ROOT)/lpm_engine/7_finish.odb
 
 $(ENGINE_VIEWS) &: $(BUILD_ROOT)/lpm_engine/stamps/views.sum
@@ -289,7 +322,10 @@ synth-engine-eco: $(ECO_BUILD)/1_synth.v
 
 bench-engine-eco: $(ECO_SOURCE)/patches.txt $(SRAM_LIBS)
 	signoff run $(SIGNOFF_DIR)/lpm_engine-eco.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_engine-eco.bench
-.PHONY: source-engine-eco synth-engine-eco bench-engine-eco
+
+bench-engine-eco-1200mhz: $(ECO_SOURCE)/patches.txt $(SRAM_LIBS)
+	signoff run $(SIGNOFF_DIR)/lpm_engine-eco-1200mhz.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_engine-eco-1200mhz.bench
+.PHONY: source-engine-eco synth-engine-eco bench-engine-eco bench-engine-eco-1200mhz bench-slice-1200mhz
 
 # REVISION ECO OF THE TOP
 # Revision 1 is made on the base's final database, fill and decaps in
@@ -301,7 +337,7 @@ ECO_TOP_LAYER ?= M3
 ECO_ENV = BLOCK=lpm_engine BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) ECO_HOOKS=$(ECO_HOOKS)
 
 $(ECO_BUILD)/stamps/eco_edit.sum: FORCE $(ECO_BASE)/7_finish.odb $(SLICE_VIEWS)
-	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS)" flow/lpm_engine-eco/eco.tcl flow/setup.tcl $(SRAM_LIBS) \
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PNR) $(TOOL_VERSIONS)" flow/lpm_engine-eco/eco.tcl flow/setup.tcl $(SRAM_LIBS) \
 	  $(SLICE_VIEWS) $(ECO_BASE)/7_finish.odb
 
 $(ECO_BUILD)/6_eco_edit.def: $(ECO_BUILD)/stamps/eco_edit.sum
@@ -313,7 +349,7 @@ $(ECO_BUILD)/6_eco_edit.def: $(ECO_BUILD)/stamps/eco_edit.sum
 	@grep "^ECO:" $(ECO_BUILD)/logs/eco_edit.log
 
 $(ECO_BUILD)/stamps/eco_route.sum: FORCE $(ECO_BUILD)/6_eco_edit.def
-	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(ECO_TOP_LAYER)" flow/lpm_engine-eco/route.tcl flow/setup.tcl $(ECO_HOOKS) \
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PNR) $(TOOL_VERSIONS) $(ECO_TOP_LAYER)" flow/lpm_engine-eco/route.tcl flow/setup.tcl $(ECO_HOOKS) \
 	  $(ECO_BUILD)/6_eco_edit.def $(ECO_BUILD)/eco_nets.txt
 
 $(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/stamps/eco_route.sum
@@ -327,7 +363,7 @@ $(ECO_BUILD)/6_eco_spliced.def: $(ECO_BUILD)/6_eco_routed.def scripts/splice_def
 	  --nets $(ECO_BUILD)/eco_nets.txt --out $@
 
 $(ECO_BUILD)/stamps/eco_finish.sum: FORCE $(ECO_BUILD)/6_eco_spliced.def
-	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(SIGNOFF_MODE)" flow/lpm_engine-eco/finish.tcl flow/setup.tcl $(ECO_HOOKS) \
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PNR) $(TOOL_VERSIONS) $(SIGNOFF_MODE)" flow/lpm_engine-eco/finish.tcl flow/setup.tcl $(ECO_HOOKS) \
 	  constraints/lpm_engine.sdc $(SRAM_LIBS) $(SLICE_VIEWS) $(ECO_BUILD)/6_eco_spliced.def
 
 $(ECO_BUILD)/7_finish.odb: $(ECO_BUILD)/stamps/eco_finish.sum
@@ -360,7 +396,7 @@ ECO_VIEW_DIR = $(ECO_BUILD)/views
 ECO_VIEWS = $(ENGINE_VIEWS:$(ENGINE_VIEW_DIR)/%=$(ECO_VIEW_DIR)/%)
 
 $(ECO_BUILD)/stamps/views.sum: FORCE $(ECO_BUILD)/7_finish.odb
-	@$(stamp) $@ --setting "$(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
+	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PART_PERIODS_PS) $(PNR) $(TOOL_VERSIONS) $(VIEW_SESSIONS)" \
 	  flow/abstract.tcl flow/setup.tcl constraints/lpm_engine.sdc $(SLICE_VIEWS) $(ECO_BUILD)/7_finish.odb
 
 $(ECO_VIEWS) &: $(ECO_BUILD)/stamps/views.sum
@@ -426,6 +462,39 @@ count-units: synth-slice synth-engine $(SLICE_VIEWS)
 	@python3 -B scripts/cells_by_unit.py $(BUILD_ROOT)/lpm_engine/1_synth.v --top lpm_engine --fold \
 	  --liberty $(UNIT_LIBS) $(SRAM_LIBS) $(SLICE_VIEW_DIR)/lpm_slice_typical.lib --counter scripts/count_cells.py
 .PHONY: count-units
+
+# WORST PATHS BY CLASS
+# The worst setup endpoints of the slice, the top or the flat engine at
+# the flow's period, sorted into the timing plan's classes. PATH_STAGE is
+# 4_place (estimated wires) or 7_finish (extracted); the flat run reads the
+# final netlists and parasitics of both levels.
+PATH_STAGE ?= 7_finish
+PATHS_DIR ?= $(BUILD_ROOT)/paths/$(CORE_PERIOD_PS)
+path_spef = $(if $(filter 7_finish,$(PATH_STAGE)),$(BUILD_ROOT)/$(1)/7_finish.spef)
+
+# $(1) block, $(2) level name
+define path_classes_block
+	@mkdir -p $(PATHS_DIR)
+	@LEVEL=block BLOCK=$(1) BUILD=$(PATHS_DIR)/$(1)_work STAGE=$(PATH_STAGE) STAGE_DB=$(BUILD_ROOT)/$(1)/$(PATH_STAGE).odb \
+	  SPEF=$(call path_spef,$(1)) PATHS_OUT=$(PATHS_DIR)/$(2)_$(PATH_STAGE).txt SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+	  $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/$(2)_$(PATH_STAGE).log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/$(2)_$(PATH_STAGE).log; exit 1; }
+	@python3 -B scripts/path_classes.py $(PATHS_DIR)/$(2)_$(PATH_STAGE).txt --level $(2)
+endef
+
+path-classes-slice: $(BUILD_ROOT)/lpm_slice/$(PATH_STAGE).odb
+	$(call path_classes_block,lpm_slice,slice)
+
+path-classes-engine: $(BUILD_ROOT)/lpm_engine/$(PATH_STAGE).odb
+	$(call path_classes_block,lpm_engine,top)
+
+path-classes-flat: $(SRAM_LIBS)
+	@mkdir -p $(PATHS_DIR)
+	@LEVEL=flat FLAT_TOP=lpm_engine BUILD=$(PATHS_DIR)/flat_work SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+	  ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) PATHS_OUT=$(PATHS_DIR)/flat.txt \
+	  $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/flat.log 2>&1 || { tail -20 $(PATHS_DIR)/flat.log; exit 1; }
+	@python3 -B scripts/path_classes.py $(PATHS_DIR)/flat.txt --level flat
+.PHONY: path-classes-slice path-classes-engine path-classes-flat
 
 # EARLY SIGN-OFF
 # The slice is judged on its placed DEF, the top on its netlist.
@@ -496,8 +565,13 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each.
-# The top must count each slice copy with the power of the slice's own run.
+# Every level from a clean checkout to GDS, closed at the grade's period,
+# then the sign-off command on each configuration: the slice, the base top
+# and the revision at 1.125 GHz, and the slice and the revision at the
+# 1.2 GHz grade. Each top counts its slice copies with the power of the
+# slice's run at its own period, and the level-power and hot-spot checks
+# take the same pair of runs. One top run at a time.
+SIGNOFF_RUN = signoff run
 ENGINE_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine
 SLICE_SIGNOFF_REPORT ?= $(BUILD_ROOT)/signoff/lpm_slice/report.json
 
@@ -506,8 +580,23 @@ check-level-power:
 .PHONY: check-level-power
 
 # The revision ECO is made on the base's final top and signed off after it,
-# one top run at a time, and its netlist takes the netlist checks again.
+# and its netlist takes the netlist checks again.
 ECO_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine-eco
+GRADE_SLICE_SIGNOFF_DIR = $(BUILD_ROOT)/signoff/lpm_slice-1200mhz
+GRADE_ECO_SIGNOFF_DIR = $(BUILD_ROOT)/signoff/lpm_engine-eco-1200mhz
+
+# Each part's pair of sign-off runs, for the level-power and hot-spot checks.
+check-parts:
+	@status=0; \
+	$(MAKE) --no-print-directory check-level-power || status=1; \
+	$(MAKE) --no-print-directory check-level-power ENGINE_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-level-power ENGINE_SIGNOFF_DIR=$(GRADE_ECO_SIGNOFF_DIR) \
+	  SLICE_SIGNOFF_REPORT=$(GRADE_SLICE_SIGNOFF_DIR)/report.json || status=1; \
+	echo "IR hot spots of the revision at 1.2 GHz"; \
+	$(MAKE) --no-print-directory check-ir-hotspots SLICE_IR_DIR=$(GRADE_SLICE_SIGNOFF_DIR)/ir \
+	  ENGINE_IR_DIR=$(GRADE_ECO_SIGNOFF_DIR)/ir ENGINE_DEF=$(ECO_BUILD)/7_finish.def || status=1; \
+	exit $$status
+.PHONY: check-parts
 
 signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD)
@@ -515,12 +604,13 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) gds-engine
 	$(MAKE) check-sources-engine
-	signoff run $(SIGNOFF_DIR)/lpm_slice.toml
-	signoff run $(SIGNOFF_DIR)/lpm_engine.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_slice.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_slice-1200mhz.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) eco-engine
-	signoff run $(SIGNOFF_DIR)/lpm_engine-eco.toml
-	$(MAKE) check-level-power
-	$(MAKE) check-level-power ENGINE_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco-1200mhz.toml
+	$(MAKE) check-parts
 	$(MAKE) -k checks
 	$(MAKE) -k checks-eco
 	$(MAKE) views
@@ -534,7 +624,7 @@ HANDOFF_DIR ?= $(BUILD_ROOT)/views
 
 # $(1) block, $(2) view folder, $(3) build folder: pairs of source and hand-off name
 handoff_files = $(foreach type,gds v spef odb def,$(3)/7_finish.$(type):$(1).$(type)) \
-  $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_func.sdc $(1)_shift.sdc,$(2)/$(name):$(name))
+  $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(PART_CONSTRAINTS:%=$(1)_%),$(2)/$(name):$(name))
 HANDOFF_FILES = $(call handoff_files,lpm_slice,$(SLICE_VIEW_DIR),$(BUILD_ROOT)/lpm_slice) \
   $(call handoff_files,lpm_engine,$(ECO_VIEW_DIR),$(ECO_BUILD))
 
@@ -565,7 +655,7 @@ check-views-slice:
 	@mkdir -p $(VIEWS_CHECK_WORK)
 	@echo "views of lpm_slice in $(VIEWS_CHECK_DIR), log in $(VIEWS_CHECK_WORK)/slice.log"
 	@BLOCK=lpm_slice VIEWS_DIR=$(VIEWS_CHECK_DIR) WORK=$(VIEWS_CHECK_WORK) CLOCK_PINS=core_clk STATIC_PINS="scan_en test_mode" \
-	  CHECK_PERIOD=888.8 TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef timeout 600 \
+	  CHECK_PERIOD=$(CORE_PERIOD_PS) TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef timeout 600 \
 	  $(PNR) scripts/check_views.tcl > $(VIEWS_CHECK_WORK)/slice.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL) |^VIEWS" $(VIEWS_CHECK_WORK)/slice.log; \
 	  if grep -E "^\[(WARNING|ERROR)|^Error" $(VIEWS_CHECK_WORK)/slice.log; then \

@@ -104,24 +104,31 @@ FLAT_TOP ?= lpm_engine
 flat_inputs = FLAT_TOP=$(FLAT_TOP) BUILD=$(CHECK_DIR)/flat SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
   ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF)
 
+# Both run at each part's period, since the layouts serve both parts.
 check-flat-timing: $(SRAM_LIBS)
 	@mkdir -p $(CHECK_DIR)/flat
-	@echo "flat timing of $(FLAT_TOP), log in $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log"
-	@$(flat_inputs) CHECK_REPORT=$(CHECK_DIR)/flat/paths_$(FLAT_TOP).txt timeout 1800 \
-	  $(PNR) scripts/check_flat_timing.tcl > $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL) |^FLAT" $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log; \
-	  grep -q "^FLAT TIMING PASS" $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log && [ $$status -eq 0 ] \
-	  || { [ $$status -eq 124 ] && echo "FLAT TIMING FAIL: timed out"; echo "log in $(CHECK_DIR)/flat/timing_$(FLAT_TOP).log"; exit 1; }
+	@status=0; for period in $(PART_PERIODS_PS); do \
+	  log=$(CHECK_DIR)/flat/timing_$(FLAT_TOP)_$$period.log; \
+	  echo "flat timing of $(FLAT_TOP) at $$period ps, log in $$log"; \
+	  CORE_PERIOD_PS=$$period $(flat_inputs) CHECK_REPORT=$(CHECK_DIR)/flat/paths_$(FLAT_TOP)_$$period.txt timeout 1800 \
+	    $(PNR) scripts/check_flat_timing.tcl > $$log 2>&1; \
+	  code=$$?; grep -E "^(PASS|FAIL) |^FLAT" $$log; \
+	  grep -q "^FLAT TIMING PASS" $$log && [ $$code -eq 0 ] \
+	    || { [ $$code -eq 124 ] && echo "FLAT TIMING FAIL: timed out"; echo "log in $$log"; status=1; }; \
+	done; exit $$status
 
 # Skew and insertion delay at the slow corner, where the limits stand.
 check-clock-engine: $(SRAM_LIBS)
 	@mkdir -p $(CHECK_DIR)/flat
-	@echo "clock tree of $(FLAT_TOP), log in $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log"
-	@$(flat_inputs) CORNERS=slow timeout 1800 \
-	  $(PNR) scripts/check_clock_tree.tcl > $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL) |^FLAT|^CLOCK" $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log; \
-	  grep -q "^CLOCK TREE PASS" $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log && [ $$status -eq 0 ] \
-	  || { [ $$status -eq 124 ] && echo "CLOCK TREE FAIL: timed out"; echo "log in $(CHECK_DIR)/flat/clock_$(FLAT_TOP).log"; exit 1; }
+	@status=0; for period in $(PART_PERIODS_PS); do \
+	  log=$(CHECK_DIR)/flat/clock_$(FLAT_TOP)_$$period.log; \
+	  echo "clock tree of $(FLAT_TOP) at $$period ps, log in $$log"; \
+	  CORE_PERIOD_PS=$$period $(flat_inputs) CORNERS=slow timeout 1800 \
+	    $(PNR) scripts/check_clock_tree.tcl > $$log 2>&1; \
+	  code=$$?; grep -E "^(PASS|FAIL) |^FLAT|^CLOCK" $$log; \
+	  grep -q "^CLOCK TREE PASS" $$log && [ $$code -eq 0 ] \
+	    || { [ $$code -eq 124 ] && echo "CLOCK TREE FAIL: timed out"; echo "log in $$log"; status=1; }; \
+	done; exit $$status
 
 # CELL MIX AND FLOORPLAN
 check-slvt:

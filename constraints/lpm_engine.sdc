@@ -13,7 +13,19 @@ set shift [expr {$SIGNOFF_MODE eq "shift"}]
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period [expr {$shift ? 4000.0 : 888.8}]
+# The function mode's core_clk period in ps. The specification's part runs
+# at 1.125 GHz (888.8 ps); the 1.2 GHz grade sets CORE_PERIOD_PS to 833.3,
+# as a Tcl or environment variable. Shift stays at 4,000 ps in both.
+if {![info exists CORE_PERIOD_PS]} {
+  set CORE_PERIOD_PS 888.8
+  if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
+  }
+}
+if {![string is double -strict $CORE_PERIOD_PS] || $CORE_PERIOD_PS <= 0.0} {
+  error "CORE_PERIOD_PS is '$CORE_PERIOD_PS': give the period in ps"
+}
+set core_period [expr {$shift ? 4000.0 : double($CORE_PERIOD_PS)}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 4000.0 [get_ports cfg_clk]
 create_clock -name tck -period 20000.0 [get_ports tck]
@@ -70,7 +82,11 @@ set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 
 # SCAN
 # Bits 0 to 159 run through the slices on core_clk. A top chain is on core_clk or cfg_clk, so the bits from 160 up carry both.
-set scan_budget [expr {$shift ? 1000.0 : 360.0}]
+# In function mode the scan ports carry nothing, since scan_en holds every flop on its functional input, and their
+# budget only keeps them timed. A top chain's head may be on either clock, and its input counts from the mean
+# core_clk arrival into the crossing bound of one core_clk period, so the budget is 250 ps, which leaves the head
+# about 150 ps of wire at the 1.2 GHz grade.
+set scan_budget [expr {$shift ? 1000.0 : 250.0}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set top_scan_in {}
@@ -90,6 +106,15 @@ set_output_delay {*}$register -add_delay -max $scan_budget [get_ports $top_scan_
 set_output_delay {*}$register -add_delay -min 0.0 [get_ports $top_scan_out]
 
 # RESETS
+# Each reset port is an input of its own clock, so that every input and every first synchronizer stage is timed:
+# no external delay for core_rst_n and trst_n, and the register port's 2.0 ns for cfg_rst_n, as for every cfg_ port.
+# The bounds below then hold the wire from the pin to the first stage, or to the TAP's flops.
+set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$register -max 2000.0 [get_ports cfg_rst_n]
+set_input_delay {*}$register -min 0.0 [get_ports cfg_rst_n]
+set_input_delay {*}$tap -max 0.0 [get_ports trst_n]
+set_input_delay {*}$tap -min 0.0 [get_ports trst_n]
 # core_rst_n is asynchronous at the pin and meets only its two-stage synchronizer: bound the wire by one core_clk period and drop the hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # core_rst_n is asynchronous, its synchronizer covers the hold side.

@@ -13,7 +13,19 @@ set shift [expr {$SIGNOFF_MODE eq "shift"}]
 source /opt/signoff/sdc.tcl
 
 # CLOCK
-set core_period [expr {$shift ? 4000.0 : 888.8}]
+# The function mode's core_clk period in ps. The specification's part runs
+# at 1.125 GHz (888.8 ps); the 1.2 GHz grade sets CORE_PERIOD_PS to 833.3,
+# as a Tcl or environment variable. Shift stays at 4,000 ps in both.
+if {![info exists CORE_PERIOD_PS]} {
+  set CORE_PERIOD_PS 888.8
+  if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
+  }
+}
+if {![string is double -strict $CORE_PERIOD_PS] || $CORE_PERIOD_PS <= 0.0} {
+  error "CORE_PERIOD_PS is '$CORE_PERIOD_PS': give the period in ps"
+}
+set core_period [expr {$shift ? 4000.0 : double($CORE_PERIOD_PS)}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]

@@ -18,11 +18,25 @@ file mkdir $view_dir
 # The timing and LEF views are the function mode's. A session in shift mode
 # writes only that mode's constraints, and the constraints of each mode are
 # written at the slow corner.
+#
+# The function mode's constraints depend on the part's core_clk period, so
+# a session with VIEW_CONSTRAINTS_ONLY = 1 writes them alone, once for each
+# part, named by the part. The timing model and the LEF do not depend on the
+# period, and the shift mode's period is the same in both parts.
 set mode $::SIGNOFF_MODE
-set write_model [expr {$mode eq "func"}]
-set write_constraints [expr {$corner eq "slow"}]
+set constraints_only [expr {[info exists ::env(VIEW_CONSTRAINTS_ONLY)] && $::env(VIEW_CONSTRAINTS_ONLY)}]
+set write_model [expr {$mode eq "func" && !$constraints_only}]
+set write_constraints [expr {$corner eq "slow" && ($mode eq "shift" || $constraints_only)}]
 if {!$write_model && !$write_constraints} {
-  error "a $mode session writes only constraints, at the slow corner (CORNERS=slow)"
+  error "a $mode session at $corner writes nothing: constraints are written at the slow corner (CORNERS=slow)"
+}
+set part_names {888.8 1125mhz 833.3 1200mhz}
+if {$mode eq "shift"} {
+  set constraints_name ${block}_shift.sdc
+} elseif {[dict exists $part_names $::env(CORE_PERIOD_PS)]} {
+  set constraints_name ${block}_func_[dict get $part_names $::env(CORE_PERIOD_PS)].sdc
+} else {
+  error "CORE_PERIOD_PS is '$::env(CORE_PERIOD_PS)', the period of neither part (888.8 or 833.3 ps)"
 }
 
 # CONSTRAINTS
@@ -80,5 +94,5 @@ if {$write_model && $corner eq "slow"} {
 if {$write_constraints} {
   read_sdc $full_sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $view_dir/${block}_$mode.sdc
+  write_sdc -no_timestamp $view_dir/$constraints_name
 }

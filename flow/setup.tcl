@@ -12,6 +12,14 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set sdc_file constraints/$block.sdc
+
+# The flow's core_clk period in ps comes from make, which counts it among
+# each stage's inputs. The SDC reads it from the environment, and without
+# it would fall back to its own default, so a session without it stops.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set: the flow takes the core_clk period in ps from make"
+}
+puts "core_clk period in function mode: $::env(CORE_PERIOD_PS) ps"
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }

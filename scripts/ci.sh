@@ -31,16 +31,23 @@ step bench-slice make bench-slice &
 bench_slice=$!
 step bench-engine make bench-engine &
 bench_engine=$!
+# The 1.2 GHz grade's slice configuration: lock, design and bench at its period.
+step bench-slice-1200mhz make bench-slice-1200mhz &
+bench_slice_grade=$!
 
 # REVISION ECO
 # The eco/ patches are applied to a copy, and its configuration's lock,
 # design and bench run beside the base benches.
 bench_eco=
+bench_eco_grade=
 if step source-engine-eco make source-engine-eco; then
   step bench-engine-eco make bench-engine-eco &
   bench_eco=$!
+  step bench-engine-eco-1200mhz make bench-engine-eco-1200mhz &
+  bench_eco_grade=$!
 else
   skipped bench-engine-eco "the eco/ patches did not apply"
+  skipped bench-engine-eco-1200mhz "the eco/ patches did not apply"
 fi
 
 # SLICE TO GLOBAL PLACEMENT
@@ -64,7 +71,9 @@ fi
 
 wait $bench_slice
 wait $bench_engine
+wait $bench_slice_grade
 [[ -z $bench_eco ]] || wait $bench_eco
+[[ -z $bench_eco_grade ]] || wait $bench_eco_grade
 
 echo
 cat "$summary"

@@ -1,0 +1,57 @@
+# The slice's configuration that both parts share: files, ports, SRAMs,
+# inserted scan and power. signoff/lpm_slice.toml signs the slice off at
+# 1.125 GHz and signoff/lpm_slice-1200mhz.toml at the 1.2 GHz grade, on the
+# same files.
+
+[files]
+synth = "build/lpm_slice/1_synth.v"
+def = "build/lpm_slice/7_finish.def"
+gds = "build/lpm_slice/7_finish.gds"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/lib/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/lib/fakeram7_256x32.lib" }
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lib = { typical = "build/lib/fakeram7_64x28.lib" }
+model = ["sim/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or clock mux of its own: it registers the top's synchronized reset, and its clock gates take scan_en as test enable, so test_mode of the slice port table has no load inside the slice"
+
+# The slice's power is that of the virus run, which saturates u_slice0. The
+# top takes the workload run's ceiling window, in which its own cells run
+# with the ports and the redirect path full, and each copy counts with this
+# saturated power.
+[power]
+workload = "test=virus"
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
