@@ -598,14 +598,29 @@ check-parts:
 	exit $$status
 .PHONY: check-parts
 
+# The slice's two runs are small and run side by side, each with its log.
+signoff-slices:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@status=0; pids=; \
+	for config in lpm_slice lpm_slice-1200mhz; do \
+	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml, log in $(BUILD_ROOT)/signoff/$$config.log"; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml > $(BUILD_ROOT)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in lpm_slice lpm_slice-1200mhz; do \
+	  grep -v "^        note" $(BUILD_ROOT)/signoff/$$config.log | grep -E "^(FAIL|ERROR|OPEN) |^        (fail|error) |^SIGNOFF" \
+	    || { echo "no verdict for $$config"; status=1; }; \
+	done; \
+	exit $$status
+.PHONY: signoff-slices
+
 signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD)
 	$(MAKE) gds-slice
 	$(MAKE) views-slice
 	$(MAKE) gds-engine
 	$(MAKE) check-sources-engine
-	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_slice.toml
-	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_slice-1200mhz.toml
+	$(MAKE) signoff-slices
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) eco-engine
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco.toml

@@ -160,6 +160,37 @@ proc load_stage {odb} {
   apply_settings
 }
 
+# PORT BUFFERS
+# Every switching port drives, or is driven by, a buffer of its own, which
+# sign-off requires. Setup repair removes buffers that it finds of no use,
+# a port's among them, so each stage that repairs puts a buffer back on any
+# port that meets other logic directly. Clock ports and ports under case
+# analysis are left to the tree and to repair; loads inside a macro and
+# spare cells do not count as logic.
+proc buffer_bare_ports {{buffer_cell BUFx4_ASAP7_75t_R}} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set skip {core_clk cfg_clk tck scan_en test_mode}
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in $skip || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match "${spare_prefix}*" [[$iterm getInst] getName]]} { continue }
+      if {[$bterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} { set bare 1 }
+      if {[$bterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getIoType] eq "OUTPUT" && ![string match BUF* [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} { continue }
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] -buffer_name port_buffer
+    lappend added $name
+  }
+  puts "Port buffers put back: [llength $added] ([join $added {, }])"
+  return [llength $added]
+}
+
 # Each stage leaves its database and a DEF of it.
 proc save_stage {name} {
   global build

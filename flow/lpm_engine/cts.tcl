@@ -41,6 +41,7 @@ repair_timing -hold -hold_margin 5
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+buffer_bare_ports
 
 detailed_placement
 check_placement -verbose

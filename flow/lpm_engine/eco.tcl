@@ -74,6 +74,7 @@ if {$needed} {
   read_mode shift
   repair_timing -hold -hold_margin $hold_reserve
   read_mode func
+  buffer_bare_ports
   detailed_placement
   check_placement
 

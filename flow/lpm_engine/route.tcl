@@ -16,6 +16,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt
