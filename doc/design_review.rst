@@ -7,6 +7,7 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
 Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (the specification's Power section) against the requirements, made apart from the grid's design, which recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
 Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requirements' power virus, size estimates and routing goals.
 Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the revision ECO) against the requirements and the project at release 1.1, and rows R5-9 to R5-15 from the findings of that release's work.
+Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz grade) against the requirements and the project at release 1.2, and rows R6-5 to R6-13 from the findings of that release's work.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,68 @@ Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the
      - minor
      - None. Sign-off's own mutant draw landed on neither changed path in the base or the revision, and both draws pass.
      - The ECO configuration's bench, coverage and mutants (runs/lpm_engine-eco-rev1.rst).
+   * - R6-1
+     - With the SDC's default at 1.125 GHz and no period passed by the flow, ``make signoff`` closes the slice at 888.8 ps; the grade then reads about -32 ps in the slice, -15 ps at the top and -38 ps flat, and a stage built at one period is reused at the other because the period is not among its inputs.
+     - serious
+     - The flow's own ``CORE_PERIOD_PS`` defaults to the grade and reaches synthesis, every layout stage, the ECO, the views and the checks; every stamp counts it; a flow session without it stops. The SDCs keep 888.8 ps as their default and each configuration sets its part's period.
+     - The grade's sign-off setup items (+18.3 ps slice, flat +11.6 ps); the floorplan log's line ``core_clk period in function mode: 833.3 ps``; ``make synth-slice CORE_PERIOD_PS=888.8`` after a build at 833.3 ps synthesizes again (18,063 cells against 18,270), and a second run at the same period does nothing.
+   * - R6-2
+     - The revision ECO reuses decode nets by generated names (``_31235_``, ``_31481_``, ...), so any new top netlist stops ``make eco-engine``; a join onto an M6 trunk would change V5, which the frozen table holds.
+     - serious
+     - Each term is found by its fan-in registers and its truth table over them, among nets whose wiring stays on M1 to M5, or built from spares alone; the ECO runs after every change of the top.
+     - ``make eco-engine`` on the grade's base (two terms reused, two built, one candidate skipped for wiring on M7) and the revision's frozen check at both parts.
+   * - R6-3
+     - The grade's top would count each slice copy at the 1.125 GHz run's power (17.04 against about 17.7 mW), and the SRAM estimates would stay at the 1.125 GHz rate.
+     - serious
+     - Each top configuration names its slice run in ``[[macro]]`` ``report``; the grade's locked slice limits carry the SRAM power scaled by 1.2/1.125.
+     - The levels check of each top and ``make check-parts`` (level power of the three tops, each against its own slice run).
+   * - R6-4
+     - runs/signoff.csv has no rows for the grade's configurations, and the 1.125 GHz slacks move by more than 2% of the period, so the first fresh-clone run fails ``record``.
+     - minor
+     - All five configurations are recorded from the final build before the release run.
+     - The record check of each configuration in the release run (runs/release-5.rst).
+   * - R6-5
+     - At the grade, a ``cfg_clk`` chain's head at the top (``u_cfg_port.u_ack_sync.stage1[1]``) had 37 ps of wire from ``scan_in[160]``: its ``core_clk`` input delay of 360 ps counts from the mean ``core_clk`` arrival into the crossing bound of one period. Sign-off read -68.9 ps at 833.3 ps and -13.4 ps at 888.8 ps on the first grade layout.
+     - serious
+     - The top's function-mode scan budget is 250 ps; the scan ports carry nothing in function mode.
+     - The top's sign-off slack at both parts; runs/grade-paths-1.rst.
+   * - R6-6
+     - A false path between the other clock and a top scan port, the first fix tried for R6-5, overrides the crossing bound; sign-off's crossing check failed it (``constrained``), and two of the four matched no path (``exceptions``).
+     - minor
+     - Not taken.
+     - The timing runs of the top at both periods recorded in runs/grade-paths-1.rst.
+   * - R6-7
+     - ``make check-placed-engine`` failed on release 1.2's top with two ``check_setup`` warnings: the reset ports had no input delay, so the reset synchronizers' first stages were unconstrained endpoints.
+     - minor
+     - Each reset port has an input delay of its own clock; the maximum delays still bound the wires.
+     - ``make check-placed-engine`` and ``check-placed-slice``, each at both periods; bad case ``tests/cases/engine_resets_unclocked.sed`` fails it.
+   * - R6-8
+     - The slice's setup fell by 15 ps with the spares in, on paths with no spare (R5-13). Side by side, the same gates at the same places were slower: the route stage, starting within its repair margin, resized the whole slice for slack and area and moved six cells of the node-step path from LVT to RVT.
+     - minor
+     - None in the flow; the grade meets its period with that repair.
+     - runs/lpm_slice-spares-setup-1.rst.
+   * - R6-9
+     - A sign-off run of the slice into its default folder empties the report that a running top's power and ir checks read, so those checks of the top errored.
+     - minor
+     - ``make signoff`` runs the two slice runs together, before any top run, and never beside one.
+     - runs/release-5.rst (the stopped preview of the top).
+   * - R6-10
+     - Hold at FF fell in the slice from +11.5 ps to +8.5 ps, and flat from +10.9 ps to +8.2 ps, with the slice's hold reserve of 7 ps unchanged. A reserve of 11 ps gave +13.7 ps at the flow's extraction but 1,268 more hold buffers in the slice.
+     - minor
+     - None: the reserve stays at 7 ps, and the release record states the figure.
+     - The slice's and the flat hold figures (runs/release-5.rst).
+   * - R6-11
+     - The views wrote the function mode's SDC at one period only, so the hand-off had no constraints for the other part.
+     - minor
+     - Each part's function-mode SDC is written in a session of its own at its period.
+     - ``make views``: ``lpm_*_func_1125mhz.sdc`` and ``_func_1200mhz.sdc`` in the hand-off folder.
+   * - R6-12
+     - The README's layout picture and the integration notes' Liberty clock-arc figures were release 1.1's.
+     - minor
+     - The picture was drawn from the release 1.3 top, and the arcs read from its views.
+     - README (its caption names the run); doc/integration.rst, section Clocks.
+   * - R6-13
+     - The grade's closure moved some 1.125 GHz figures the wrong way against release 1.2: slice hold (R6-10), flat ``core_clk`` skew 46.4 to 49.6 ps, and the slice's power at the virus.
+     - minor
+     - None; each stands with its figure in the release record.
+     - runs/release-5.rst.

@@ -226,6 +226,7 @@ Clocks and resets
 
 The three clocks are asynchronous.
 We use 888.8 ps rather than 889 ps so that the constraint is never easier than 1.125 GHz.
+The 1.2 GHz grade runs ``core_clk`` at 833.3 ps, for the same reason below 1/1.2 GHz, on the same layouts (section The 1.2 GHz grade).
 Every crossing goes through ``lpm_sync`` or is data held stable behind a synchronized request, and is bounded in the SDC by a maximum delay of one destination period.
 
 ``core_rst_n`` and ``cfg_rst_n`` pass through ``lpm_reset_sync`` in their own domain and act synchronously, because no ASAP7 scan flop has an asynchronous reset.
@@ -272,6 +273,51 @@ We split it as 250 ps inside the slice and 330 ps from the ``core_clk`` pin to t
 Skew is at most 100 ps within each domain over the whole engine.
 
 SLVT cells are at most 25% of the cells at each level.
+
+The 1.2 GHz grade
+-----------------
+
+A faster part runs ``core_clk`` at 1.2 GHz, an SDC period of 833.3 ps (0.8333 ns).
+Each level has one layout, closed at the grade's period and signed off at both: the slice and the base top at 1.125 GHz as ``lpm_slice`` and ``lpm_engine``, the hand-off top (revision 1) as ``lpm_engine-eco`` at 1.125 GHz and ``lpm_engine-eco-1200mhz`` at the grade, and the slice at the grade as ``lpm_slice-1200mhz``.
+Every other target is the 1.125 GHz part's: the corner, derates and uncertainties above, the port budgets in picoseconds, 100 ps of skew a domain, 595 ps of ``core_clk`` insertion, 25% SLVT at each level, the static IR limits of each level and 21 mV a rail at every hot spot at 1.25 times the grade's power.
+Scan shift stays at 4,000 ps, and ``cfg_clk`` and ``tck`` keep their periods.
+The SRAM power estimates scale with the clock, to 1.6, 0.96 and 0.427 mW for the three sizes, and the grade's power and drop come from the same bench windows, run at the grade's period.
+
+The period reaches the build as one variable.
+The flow's ``CORE_PERIOD_PS`` defaults to the grade's 833.3 ps and goes to synthesis, every layout stage, the revision ECO, the views and the project's checks, and every stamp counts it, so that a stage built at one period is never reused at the other.
+The SDCs keep the specification's 888.8 ps as their own default, and each sign-off configuration sets the period of its part in its modes.
+The views carry the function mode's constraints of both parts (``_func_1125mhz.sdc`` and ``_func_1200mhz.sdc``); the shift mode's are the same in both.
+
+Timing plan at the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first build at 833.3 ps, with the RTL of release 1.2, missed at one endpoint only, a scan port of the top in function mode; every other class had at least 11.6 ps at each level and flat (runs/grade-paths-1.rst).
+The plan below is therefore the 1.125 GHz plan with two changes of constraints, and no change of RTL.
+
+- Slice ports.
+  Each side of a slice port keeps its 450 ps budget at both periods.
+  The slice's own part of a port path is then 833.3 - 30 - 450 = 353.3 ps at the grade (408.8 ps at 1.125 GHz), which its registered ports meet: the worst, ``rsp0_ready`` into the result lanes, has +27.2 ps in the flow's extraction.
+- The top's share.
+  The top times the slice pins with the slice's Liberty, so it needs no budget of its own beyond its ports'.
+  Its worst path through a slice pin has +105.7 ps at the grade, and flat timing sees no slice-boundary path among the 3,000 worst ``core_clk`` endpoints (all above +92 ps); the worst flat path lies inside a slice, at +11.6 ps.
+- Function-mode scan budget of the top: 250 ps, in place of 360 ps.
+  A top chain's head may be on either clock, and its port carries both clocks' delays.
+  A head on ``cfg_clk`` meets the crossing bound of one ``core_clk`` period, which starts at the mean ``core_clk`` arrival of about 410 ps plus the budget.
+  With 360 ps that left the head 37 ps of wire at the grade; with 250 ps it has about 150 ps, which the pin-to-hub wire (about 90 ps) meets.
+  Scan ports carry nothing in function mode, so no function depends on this budget.
+- Reset ports.
+  Each has an input delay of its own clock: none for ``core_rst_n`` and ``trst_n`` and the register port's 2.0 ns for ``cfg_rst_n``.
+  Their bounds of one period (``core_rst_n``, ``cfg_rst_n``) and of the TAP's budget (``trst_n``) stand as before at each period.
+- SLVT budget by unit.
+  Each level stays within 25%, and within it no unit is planned above 25% of its own cells.
+  The grade's closure used 3.8% in the slice and 2.0% in the top (1.3% and 2.7% in release 1.2).
+  By unit in the final netlists (``scripts/cells_by_unit.py``): in the slice, the contexts 3.3%, the node banks with their arbiters and node steps 1.9%, the result unit 2.2%, the descriptor unit 5.5%, the intake 0.1%, the table port 1.3%, and cells shared between units 24.6%; in the top, the redirect path 0.9%, the crossbar 0.6%, the response merge 2.3%, the packet bus 2.2%, the drain 13.3% of its 90 cells, and the top's own glue 14.9% of 1,320 cells.
+- Clock trees.
+  No useful skew is planned: the trees are built and balanced as at 1.125 GHz.
+  At the grade's layout, ``core_clk`` has 49.6 ps of skew over the engine and 409.4 ps of insertion at slow, against 100 ps and 595 ps.
+- Hold margins for flat timing.
+  The slice keeps its hold reserve of 7 ps at its own extraction (sign-off reads +8.5 ps), and the top repairs hold against the slices' fast views, each written in a session of its own.
+  Flat timing reads hold inside a slice copy at +8.2 ps at FF, 0.3 ps under the slice alone.
 
 Floorplan
 ---------

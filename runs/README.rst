@@ -409,3 +409,53 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - -
      - -
      - release-4.rst
+   * - first build at the 1.2 GHz grade (833.3 ps), release 1.2's RTL and flow
+     - slice, top, flat
+     - final databases; sign-off timing at both periods
+     - slice +18.3 (grade), +73.8 (1.125 GHz); top -68.9 (grade) and -13.4 (1.125 GHz) at one scan port; flat +11.6
+     - top -68.9
+     - slice +8.5
+     - -
+     - -
+     - 18,270 and 29,965 synthesized cells
+     - grade-paths-1.rst
+   * - top with false paths between the other clock and its scan ports, timing only at both periods
+     - top
+     - sign-off timing group, FAIL in constrained and exceptions
+     - +98.5 (1.125 GHz), +43.0 (grade)
+     - 0
+     - +5.8
+     - -
+     - -
+     - -
+     - grade-paths-1.rst
+   * - release 1.1 and 1.2 slices rebuilt side by side at 888.8 ps
+     - slice
+     - final databases, flow timing
+     - +33.7 (1.1), +17.5 (1.2) at the flow's extraction
+     - 0
+     - -
+     - -
+     - -
+     - 2,293 hold buffers in 1.2
+     - lpm_slice-spares-setup-1.rst
+   * - slice with a hold reserve of 11 ps
+     - slice
+     - final database, flow timing
+     - +10.3 at the flow's extraction
+     - 0
+     - +13.7 at the flow's extraction
+     - -
+     - -
+     - 2,653 hold buffers against 1,385
+     - lpm_slice-hold-trial-1.rst
+   * - first whole sign-off of the top at the grade's layout, 1.125 GHz, beside the slice's record runs
+     - top
+     - SIGNOFF FAIL: electrical (``rsp1_ready`` without a buffer), and power, ir and levels, which found no slice report while a slice run had emptied its folder
+     - +141.3
+     - 0
+     - +5.0
+     - 5 after repair
+     - 0
+     - -
+     - release-5.rst
