@@ -333,7 +333,10 @@ bench-engine-eco-1200mhz: $(ECO_SOURCE)/patches.txt $(SRAM_LIBS)
 # every other wire held, and the finish writes the views without placing
 # fill. The base's own rules are left as they are.
 ECO_BASE = $(BUILD_ROOT)/lpm_engine
-ECO_TOP_LAYER ?= M3
+# The changed nets aim at M2 to M4. At M3 the revision's one net through the
+# channel mouth at u_slice5's corner climbed to M6 on the grade's base, which
+# the frozen table holds; the route step now stops on any changed net above M5.
+ECO_TOP_LAYER ?= M4
 ECO_ENV = BLOCK=lpm_engine BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) ECO_HOOKS=$(ECO_HOOKS)
 
 $(ECO_BUILD)/stamps/eco_edit.sum: FORCE $(ECO_BASE)/7_finish.odb $(SLICE_VIEWS)

@@ -76,4 +76,34 @@ if {[file size $eco_build/reports/route_drc.rpt] > 0} {
   error "ECO route: violations left, see $eco_build/reports/route_drc.rpt"
 }
 
+# LAYERS OF THE CHANGED NETS
+# The revision may change M1 to M5 and V1 to V4 only. The per-net range is
+# what the router aims at, not a bound: where the base leaves no track it
+# climbs. So the changed nets' wiring is read back, and the step stops if
+# any of it reaches above M5.
+set max_level 5
+set high {}
+foreach name [dict keys $changed] {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire eq "NULL"} { continue }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  set top 0
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  if {$top > $max_level} { lappend high "$name (M$top)" }
+}
+if {[llength $high]} {
+  error "ECO route: [llength $high] changed nets reach above M$max_level, which the revision may not change: [join $high {, }]"
+}
+puts "ECO route: every changed net within M$max_level"
+
 write_def $eco_build/6_eco_routed.def
