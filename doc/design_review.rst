@@ -7,7 +7,7 @@ Rows R2-1 to R2-3 come from a second reading of the plan, which found them by re
 Rows R3-1 to R3-4 come from a separate reading of the reworked top power grid (the specification's Power section) against the requirements, made apart from the grid's design, which recomputed the budgets with a mesh model of the grid and checked the grid stage's database against the kit's rules.
 Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requirements' power virus, size estimates and routing goals.
 Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the revision ECO) against the requirements and the project at release 1.1, and rows R5-9 to R5-15 from the findings of that release's work.
-Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz grade) against the requirements and the project at release 1.2, and rows R6-5 to R6-13 from the findings of that release's work.
+Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz grade) against the requirements and the project at release 1.2, and rows R6-5 to R6-15 from the findings of that release's work.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,17 @@ Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz 
      - The picture was drawn from the release 1.3 top, and the arcs read from its views.
      - README (its caption names the run); doc/integration.rst, section Clocks.
    * - R6-13
-     - The grade's closure moved some 1.125 GHz figures the wrong way against release 1.2: slice hold (R6-10), flat ``core_clk`` skew 46.4 to 49.6 ps, and the slice's power at the virus.
+     - The grade's closure moved some 1.125 GHz figures the wrong way against release 1.2: slice hold (R6-10), the top's hold (+5.6 to +4.9 ps), flat ``core_clk`` skew (46.4 to 51.9 ps), the slice's power at the virus (17.04 to 17.05 mW), the top's static drop (5.73 and 5.97 to 6.25 and 6.27 mV) and the worst hot spot (9.48 to 10.05 mV).
      - minor
      - None; each stands with its figure in the release record.
      - runs/release-5.rst.
+   * - R6-14
+     - At the grade's base, the tree stage's setup repair removed ``rsp1_ready``'s input buffer with 1,473 others, and the top's sign-off failed ``electrical`` (a port wired straight to logic).
+     - serious
+     - After each repair of the top's tree, route and ECO stages, a buffer goes back on any such port (``buffer_bare_ports`` in flow/setup.tcl).
+     - The top's sign-off ``electrical`` check at both parts; the tree stage's log names the port.
+   * - R6-15
+     - The revision's new net ``eco_launch_a15``, aimed at M2 to M3, climbed to M6 through the channel mouth at ``u_slice5``'s corner, and the revision's frozen check failed in the release run; the record runs had left ``frozen`` out.
+     - serious
+     - The changed nets aim at M2 to M4, and the ECO's route step fails on any changed net above M5 (it does at M3 on this base).
+     - The revision's frozen check at both parts; ``make eco-engine`` with ``ECO_TOP_LAYER=M3`` stops (runs/release-5.rst).

@@ -459,3 +459,23 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - -
      - release-5.rst
+   * - record runs of all five configurations on the final build: whole runs of both slices, ``--record --only`` the recorded checks for the three tops
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS (slices), partial (tops)
+     - +73.8, +18.3; +137.2, +98.9, +43.4
+     - 0
+     - +8.5; +4.9
+     - -
+     - -
+     - 17.05 and 18.23 mW; 175.56 and 187.53 mW
+     - release-5.rst
+   * - release 1.3: ``make signoff`` from a fresh clone of 5ec3fab, stopped at the revision's frozen check; remaining steps on 816616e
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for the slices and the base top; revision FAIL in frozen (a VIA56 on ``eco_launch_a15``), then PASS after 816616e
+     - see release-5.rst
+     - 0
+     - +8.5, +4.9
+     - 46 edges, all with free tracks, after repair
+     - 0
+     - 21,983 and 44,312 placed cells
+     - release-5.rst
