@@ -479,3 +479,13 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 21,983 and 44,312 placed cells
      - release-5.rst
+   * - first release run of the grade's revision beside three other top runs
+     - revision 1 at 1.2 GHz
+     - stopped by our memory watchdog at 1.7 GB available, nothing judged as failed; run again alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-5.rst

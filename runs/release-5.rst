@@ -51,7 +51,7 @@ Sign-off verdicts
            fail layer/V5: 1 changes: eco_launch_a15 (VIA56 new at 200.796 147.216)
            fail layer/M6: 1 changes: eco_launch_a15 (VIA56 new at 200.796 147.216)
    SIGNOFF PASS lpm_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults        (816616e)
-   lpm_engine-eco-1200mhz: 26 checks passed, mutants and drc still running at this writing
+   SIGNOFF PASS lpm_engine-eco-1200mhz: 31 passed; not applicable: antenna, rebuilt, faults        (816616e)
 
 .. list-table::
    :header-rows: 1
@@ -75,21 +75,21 @@ Sign-off verdicts
      - +137.2 ps
      - +105.6 ps
      - +18.3 ps
-     - +43.4 ps (record run)
+     - +50.1 ps
      - +23.3, +40.2, +40.2 ps
    * - hold at FF
      - +8.5 ps
      - +4.9 ps
      - +4.9 ps
      - +8.5 ps
-     - +4.9 ps (record run)
+     - +4.9 ps
      - +11.5, +5.6, +5.4 ps
    * - power (slice at the virus; top at the ceiling window, each copy at its part's slice run)
      - 17.05 mW
      - 175.56 mW (own cells 39.14 mW)
      - 175.56 mW
      - 18.23 mW
-     - 187.53 mW (record run)
+     - 187.53 mW (own cells 41.69 mW)
      - 17.04, 175.58, 175.58 mW
    * - static IR, VDD and VSS
      - 1.79 and 1.57 mV
@@ -129,7 +129,7 @@ Project checks
 ::
 
    IR HOTSPOTS PASS at 1.2 GHz: worst 10.69 mV (node-step decoders of u_slice2, VDD) against 21 mV
-   (make check-parts' level-power checks wait for the grade's revision run)
+   CHECK level_power PASS: lpm_engine and lpm_engine-eco with each copy at 17.05 mW, lpm_engine-eco-1200mhz at 18.23 mW
    SCAN SHIFT PASS: 20 chains of lpm_slice; 196 chains of lpm_engine (base and revision 1)
    RESET X PASS: 7 control outputs known for 400 core_clk cycles after reset (base and revision 1)
    MBIST PASS, stuck-bit masks 0, 1, 2 and 4, 48 of 48 SRAMs tested (base and revision 1)
@@ -155,7 +155,11 @@ Release runs
    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lpm_slice-1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lpm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   lpm_engine-eco and lpm_engine-eco-1200mhz: running at this writing
+   lpm_engine-eco: running at this writing
+   lpm_engine-eco-1200mhz: first run stopped, second running at this writing
+
+The first release run of ``lpm_engine-eco-1200mhz`` ran beside the revision's sign-off, the base top's release run and, later, the revision's release run; our own memory watchdog stopped it at 05:23 when available memory fell to 1.7 GB, before it judged anything that failed.
+It was started again alone at -j 8 once the grade's revision sign-off had passed.
 
 Against release 1.2 at 1.125 GHz
 --------------------------------
