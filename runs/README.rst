@@ -489,3 +489,13 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - -
      - -
      - release-5.rst
+   * - release 1.3: ``signoff run --release`` on each of the five configurations of the clone's build
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five
+     - +73.8, +18.3, +137.2, +105.6, +50.1
+     - 0
+     - +8.5, +8.5, +4.9, +4.9, +4.9
+     - 46 edges, all with free tracks, after repair
+     - 0
+     - 17.05, 18.23, 175.56, 175.56 and 187.53 mW
+     - release-5.rst

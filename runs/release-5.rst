@@ -156,7 +156,7 @@ Release runs
    SIGNOFF PASS lpm_slice-1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lpm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lpm_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
-   lpm_engine-eco-1200mhz: first run stopped, second running at this writing
+   SIGNOFF PASS lpm_engine-eco-1200mhz: 31 passed; not applicable: antenna, rebuilt, faults   (second run)
 
 The first release run of ``lpm_engine-eco-1200mhz`` ran beside the revision's sign-off, the base top's release run and, later, the revision's release run; our own memory watchdog stopped it at 05:23 when available memory fell to 1.7 GB, before it judged anything that failed.
 It was started again alone at -j 8 once the grade's revision sign-off had passed.
