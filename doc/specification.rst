@@ -313,14 +313,19 @@ The plan below is therefore the 1.125 GHz plan with two changes of constraints, 
   Their bounds of one period (``core_rst_n``, ``cfg_rst_n``) and of the TAP's budget (``trst_n``) stand as before at each period.
 - SLVT budget by unit.
   Each level stays within 25%, and within it no unit is planned above 25% of its own cells.
-  The grade's closure used 3.8% in the slice and 2.0% in the top (1.3% and 2.7% in release 1.2).
-  By unit in the final netlists (``scripts/cells_by_unit.py``): in the slice, the contexts 3.3%, the node banks with their arbiters and node steps 1.9%, the result unit 2.2%, the descriptor unit 5.5%, the intake 0.1%, the table port 1.3%, and cells shared between units 24.6%; in the top, the redirect path 0.9%, the crossbar 0.6%, the response merge 2.3%, the packet bus 2.2%, the drain 13.3% of its 90 cells, and the top's own glue 14.9% of 1,320 cells.
+  Release 1.4's final netlists (``make check-slvt`` and ``scripts/cells_by_unit.py`` on the layout of commit 9048a74) hold 4.2% SLVT in the slice (814 of 19,460 cells) and 4.3% in the top (1,650 of 38,023); release 1.3's check gave 3.8% and 1.4%.
+  By unit, in the slice: the contexts 3.0%, the node banks with their arbiters and node steps 3.2%, the result unit 2.1%, the descriptor unit 1.8%, the intake 0.0%, the table port 0.3%, and cells shared between units 22.6%.
+  In the top: the crossbar 1.4%, the redirect path 2.5%, the packet bus 7.7%, the response merge 4.6%, the table fan-outs 0.3%, the drain 6.3% of its 95 cells, cells shared between units 5.5%, and the top's own glue 38.9% of its 1,287 cells.
+  The glue is the one unit above the plan's 25%: it holds the port and pin buffers, and at the placement density of 0.42 that release 1.4 took for the hub's routing (runs/gating-layout-1.rst) their wires are longer, so repair drives more of them with SLVT buffers (500 SLVT cells against 192 in release 1.3); the packet bus, whose stages cross the band, went from 87 to 532 for the same reason.
+  The level stays far within its limit, so this is a stated cost and no change of plan.
 - Clock trees.
   No useful skew is planned: the trees are built and balanced as at 1.125 GHz.
-  At the grade's layout, ``core_clk`` has 49.6 ps of skew over the engine and 409.4 ps of insertion at slow, against 100 ps and 595 ps.
+  At release 1.3's layout ``core_clk`` had 49.6 ps of skew over the engine and 409.4 ps of insertion at slow, against 100 ps and 595 ps.
+  With the clock gates of release 1.4 (``make check-clock-engine`` on the final databases of the layout of commit 9048a74) it has 38.6 ps of skew and 444.8 ps of insertion, the latest pin a context flop of ``u_slice2``: every flop is balanced to the gated branches, which carry the gate's stage, so insertion rises by 35 ps, a stated cost within the 595 ps.
 - Hold margins for flat timing.
-  The slice keeps its hold reserve of 7 ps at its own extraction (sign-off reads +8.5 ps), and the top repairs hold against the slices' fast views, each written in a session of its own.
-  Flat timing reads hold inside a slice copy at +8.2 ps at FF, 0.3 ps under the slice alone.
+  The slice keeps its hold reserve of 7 ps at its own extraction, and the top repairs hold against the slices' fast views, each written in a session of its own.
+  In release 1.3 sign-off read the slice's hold at +8.5 ps and flat timing +8.2 ps inside a slice copy.
+  In release 1.4's build (the same layout) sign-off reads +8.2 ps and flat timing (``make check-flat-timing``) +8.7 ps at FF; the slice's 0.3 ps fall is a stated cost: hold repair works to the 7 ps reserve, and what sign-off reads above it is not repaired for.
 
 Floorplan
 ---------
@@ -675,6 +680,135 @@ Rules
 - Valid and ready bits, counters, pointers and state stay on the free clock. Every gate's enable is a function of reset-cleared state and ports, so it is known from reset, which the four-state reset run shows.
 - In shift mode ``scan_en`` opens every gate, and every flip-flop stays on its chain.
 
+Gated groups
+^^^^^^^^^^^^
+
+The top has 100 gates over 7,835 of its 9,798 flip-flops, and the slice 17 beside the contexts' 36, over 1,464 of its 4,790.
+Each gated register stands in its own generate block, one per lane or entry, since the sign-off command's RTL synthesis read an array written on several gated clocks as a memory and stopped.
+The open share is the share of workload-window cycles with the gate's enable high on the gated RTL (``make bench-gates``, the mean over copies); each equals the share in which the group took a new item on release 1.3 (runs/gating-measure-1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Gates
+     - Flip-flops
+     - Enable
+     - Open share
+   * - ``u_req_xbar``
+     - port main data
+     - 2
+     - 192
+     - the main entry loads and a call is in the skid or ``port_ready`` is high
+     - 1
+   * - ``u_req_xbar``
+     - port skid data
+     - 2
+     - 192
+     - ``port_ready`` while the main entry holds
+     - 0
+   * - ``u_req_xbar``
+     - launch register
+     - 2
+     - 186
+     - a call is forwarded
+     - 1
+   * - ``u_req_xbar``
+     - column skid entries
+     - 16
+     - 1,488
+     - a launch to that slice finds the entry empty and is not granted
+     - 0
+   * - ``u_req_xbar``
+     - slice output registers
+     - 8
+     - 752
+     - a grant
+     - 0.25
+   * - ``u_redirect``
+     - source head and tail entries
+     - 16
+     - 1,584
+     - a push into the entry, or a pop that moves the tail up
+     - 0
+   * - ``u_redirect``
+     - row calls
+     - 2
+     - 182
+     - a pick
+     - 0
+   * - ``u_redirect``
+     - sink registers
+     - 8
+     - 728
+     - an arrival
+     - 0
+   * - ``u_rsp_merge``
+     - lanes
+     - 16
+     - 736
+     - a push
+     - 0.125
+   * - ``u_rsp_merge``
+     - column node entries and skids
+     - 8
+     - 368
+     - the node takes a response, or the skid holds one
+     - 0.5
+   * - ``u_tbl_fanout0`` to ``7``
+     - command, address and write data; read data
+     - 16
+     - 1,120
+     - ``hub_tbl_valid``; ``slice_tbl_done``
+     - 0
+   * - ``u_cfg_port``
+     - table command, read select, reply word
+     - 3
+     - 212
+     - a launch (in reset too for the command, which reset clears); the table wait
+     - 0
+   * - ``u_mbist_seq``
+     - sequencer
+     - 1
+     - 95
+     - in reset, on a start, or while not idle
+     - 0
+   * - ``u_intake``
+     - request entries; redirect entries
+     - 10
+     - 934
+     - a push into the entry
+     - 0.031; 0
+   * - ``u_intake``
+     - request and redirect input registers
+     - 2
+     - 185
+     - valid and ready at the pins
+     - 0.25; 0
+   * - ``u_result``
+     - redirect output entries
+     - 2
+     - 188
+     - a pop, or a push into the entry
+     - 0
+   * - ``u_table_port``
+     - command; reply
+     - 2
+     - 140
+     - ``tbl_valid``; a finished access
+     - 0
+   * - ``u_desc``
+     - outcome
+     - 1
+     - 17
+     - a read of the descriptor bank
+     - 0.25
+
+The crossbar's port stage opens on ``port_ready``, a flop, rather than on the accept, so that no request pin reaches a gate's enable through the 360 ps input budget.
+A cycle with ready high and valid low therefore loads data that is never used; in every bench window valid is high in every cycle, so the open share is the accept's.
+The redirect output entries move on every pop, also into an entry that holds no item, so that the ``rdo`` pins carry exactly what they carried before.
+
 Groups left on the free clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -718,7 +852,7 @@ A closed gate saves its flip-flops' idle clock-pin power (1.19 uW a flop in the 
    * - Level at 1.125 GHz
      - Release 1.3 own cells
      - Gated flip-flops
-     - Gates
+     - Gates priced
      - Estimated saving
      - Target
    * - top
@@ -737,6 +871,45 @@ A closed gate saves its flip-flops' idle clock-pin power (1.19 uW a flop in the 
 The largest savings are the column skid entries (3.3 mW), the redirect entries and sinks (3.7 mW) and the table fan-out (1.8 mW) in the top, and the intake's request entries (1.4 mW) in the slice.
 The port registers that take a call in every cycle (main data and the launch register) save nothing in this window but are gated by the same rule.
 The targets are the requirements' cuts against release 1.3's own cells, SRAMs excluded, at 1.125 GHz; at the grade the own cells drew 37.24 mW (top) and 9.67 mW (slice) in release 1.3.
+The estimate priced one gate for every 96 flip-flops of a group (116 in the top); the RTL gates by lane and entry instead, with 100 gates in the top.
+
+Measured saving
+^^^^^^^^^^^^^^^
+
+The same analysis on release 1.4's final netlists and parasitics (``make power-workload-slice`` and ``power-workload-engine``, runs/gating-power-1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and part
+     - Release 1.3 own cells
+     - Release 1.4 own cells
+     - Change
+     - Target
+   * - top, 1.125 GHz
+     - 34.99 mW
+     - 19.58 mW
+     - -44.0%
+     - 27.99 mW or less (-20%)
+   * - top (revision), 1.2 GHz
+     - 37.24 mW
+     - 20.84 mW
+     - -44.0%
+     - -
+   * - slice, 1.125 GHz
+     - 9.07 mW
+     - 6.50 mW
+     - -28.3%
+     - 8.17 mW or less (-10%)
+   * - slice, 1.2 GHz
+     - 9.67 mW
+     - 6.93 mW
+     - -28.3%
+     - -
+
+The top saved 15.41 mW against the estimate's 11.96 mW.
+The estimate held net switching and the upper clock tree unchanged; the measured fall in the cells shared between units, mostly the upper tree (4.02 to 1.43 mW), and in the crossbar's and the merge's other switching (4.14 to 3.26 and 2.13 to 1.63 mW) is what it left out.
+The slice saved 2.57 mW against 2.59 mW.
 
 Enable timing
 ^^^^^^^^^^^^^

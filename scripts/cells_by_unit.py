@@ -12,7 +12,11 @@ LIBERTY_TOKEN = re.compile(
     r"|\b(ff|latch)\s*\("
     r"|\b(clock_gating_integrated_cell|is_macro_cell|interface_timing)\s*:\s*\"?(\w+)"
     r"|\b(memory)\s*\("
+    r"|\barea\s*:\s*([0-9.eE+-]+)"
 )
+# AO and OA cells (not AOI or OAI): the load enables and selects that
+# a flop without an enable needs.
+AO_OA = re.compile(r"^(AO|OA)[0-9]")
 VERILOG_TOKEN = re.compile(
     r"\\\S+"
     r"|[A-Za-z_][A-Za-z0-9_$]*"
@@ -43,12 +47,15 @@ def read_liberty(paths):
         cell = None
         pin = None
         for match in LIBERTY_TOKEN.finditer(text):
-            group, name, direction, state, flag, value, memory = match.groups()
+            group, name, direction, state, flag, value, memory, area = match.groups()
             if group == "cell":
                 cell = cells.setdefault(name, {"pins": {}, "kind": "logic"})
                 pin = None
             elif cell is None:
                 continue
+            elif area:
+                if pin is None:
+                    cell["area"] = float(area)
             elif group:
                 pin = name
             elif direction and pin:
@@ -525,6 +532,12 @@ def main():
     # Rows
     rows = defaultdict(lambda: [0, 0])
     slvt = Counter()
+    area = Counter()
+    selects = Counter()
+    gates = Counter()
+    no_area = sorted({master for _, _, master, _ in attributed if "area" not in library.get(master, {})})
+    if no_area:
+        fail(f"{len(no_area)} masters have no area in the liberty files: {', '.join(no_area[:5])}")
     combinations = Counter()
     for register, members, master, _ in attributed:
         if args.fold:
@@ -534,6 +547,9 @@ def main():
             combinations[summary(members)] += 1
         rows[row][0 if register else 1] += 1
         slvt[row] += master.endswith("_SL")
+        area[row] += library[master]["area"]
+        selects[row] += bool(AO_OA.match(master))
+        gates[row] += library[master]["kind"] == "clock gate"
 
     flops = sum(value[0] for value in rows.values())
     cells = flops + sum(value[1] for value in rows.values())
@@ -546,14 +562,17 @@ def main():
     order = sorted(units, key=lambda row: (-sum(rows[row]), natural(row)))
     order += [row for row in ("spares", "shared", own) if row in rows]
     width = max(len(row) for row in order + ["unit"])
-    print(f"{'unit':<{width}}  {'flops':>6}  {'other':>6}  {'total':>6}  {'share':>6}  {'SLVT':>6}  {'of unit':>7}")
+    print(f"{'unit':<{width}}  {'flops':>6}  {'other':>6}  {'total':>6}  {'share':>6}  {'SLVT':>6}  {'of unit':>7}"
+          f"  {'area um2':>9}  {'AO/OA':>6}  {'gates':>5}")
     for row in order:
         first, second = rows[row]
         total = first + second
         print(f"{row:<{width}}  {first:>6}  {second:>6}  {total:>6}  {100.0 * total / cells:>5.1f}%"
-              f"  {slvt[row]:>6}  {100.0 * slvt[row] / total:>6.1f}%")
+              f"  {slvt[row]:>6}  {100.0 * slvt[row] / total:>6.1f}%"
+              f"  {area[row]:>9.1f}  {selects[row]:>6}  {gates[row]:>5}")
     print(f"{'total':<{width}}  {flops:>6}  {cells - flops:>6}  {cells:>6}  100.0%"
-          f"  {sum(slvt.values()):>6}  {100.0 * sum(slvt.values()) / cells:>6.1f}%")
+          f"  {sum(slvt.values()):>6}  {100.0 * sum(slvt.values()) / cells:>6.1f}%"
+          f"  {sum(area.values()):>9.1f}  {sum(selects.values()):>6}  {sum(gates.values()):>5}")
 
     if args.shared_detail:
         print()
