@@ -427,6 +427,12 @@ picture-ir:
 	  --sources $(ENGINE_SOURCES) -o $(IR_PICTURE)
 .PHONY: picture-engine picture-ir
 
+# The global router's congestion markers after repair on a map of the die,
+# with those at the table hub listed, on the top's outline of 412.344 by 369.9 um.
+congestion-engine:
+	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine/reports/route_congestion.rpt --die 412.344 369.9
+.PHONY: congestion-engine
+
 # BUMP FEED POINTS
 # Sign-off must read its configuration before anything is built, so it takes
 # the feed points that the power grid stage writes from a committed copy.
@@ -662,7 +668,8 @@ ci:
 # and the revision at 1.125 GHz, and the slice and the revision at the
 # 1.2 GHz grade. Each top counts its slice copies with the power of the
 # slice's run at its own period, and the level-power and hot-spot checks
-# take the same pair of runs. One top run at a time.
+# take the same pair of runs. The slice's runs go beside the top's build,
+# which reads only the slice's views; then one top run at a time.
 SIGNOFF_RUN = signoff run
 ENGINE_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine
 SLICE_SIGNOFF_REPORT ?= $(BUILD_ROOT)/signoff/lpm_slice/report.json
@@ -710,9 +717,13 @@ signoff:
 	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD)
 	$(MAKE) gds-slice
 	$(MAKE) views-slice
-	$(MAKE) gds-engine
-	$(MAKE) check-sources-engine
-	$(MAKE) signoff-slices
+	@echo "the slice's sign-off runs beside the top's build, log in $(BUILD_ROOT)/signoff-slices.log"
+	@$(MAKE) --no-print-directory signoff-slices > $(BUILD_ROOT)/signoff-slices.log 2>&1 & slices=$$!; \
+	status=0; \
+	{ $(MAKE) gds-engine && $(MAKE) check-sources-engine; } || status=1; \
+	wait $$slices || status=1; \
+	cat $(BUILD_ROOT)/signoff-slices.log; \
+	exit $$status
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) eco-engine
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco.toml
