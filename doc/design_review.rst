@@ -389,3 +389,33 @@ Rows R7-1 to R7-8 come from one reading of the plan of release 1.4 (clock gating
      - minor
      - The top is placed at a density of 0.42.
      - The top's trial route at placement and its global route after repair (runs/ record of this release).
+   * - R7-18
+     - The spread placement of R7-17 lengthens the wires of the top's port and pin buffers and of the packet bus, and repair drives them with SLVT cells: the top's own glue holds 38.9% SLVT (500 of 1,287 cells) against the plan's 25% a unit, and the top 4.3% against 1.4%.
+     - minor
+     - None: the level's limit is 25% and the top holds 4.3%. Stated as a cost in the specification (SLVT budget by unit).
+     - ``make check-slvt``; ``scripts/cells_by_unit.py`` on the final netlists (runs/gating-power-1.rst).
+   * - R7-19
+     - ``make path-classes-* CORE_PERIOD_PS=888.8`` rebuilt both levels at 888.8 ps, because the period is the flow's own variable, and the revision's sign-off at the grade then failed ``frozen`` and ``min_period`` on a layout it had not been meant to read.
+     - minor
+     - ``PATHS_PERIOD_PS`` reads the databases as they are at another period, and the README's table gives it for such readings.
+     - The revision's frozen check in the whole sign-off runs of runs/gating-layout-1.rst, which passed after the change; the 1.125 GHz columns of runs/gating-paths-1.rst were read with ``PATHS_PERIOD_PS=888.8``.
+   * - R7-20
+     - Release 1.3 was not one uninterrupted ``make signoff`` from a fresh clone of its commit: a fault found in the run was fixed and the rest run by hand.
+     - serious
+     - This release's ``make signoff`` runs from a fresh clone of the release commit into an empty build folder without a stop; a fault found in it is fixed, lands, and the run starts again from a fresh clone.
+     - The release record of release 1.4 (runs/release-6.rst).
+   * - R7-21
+     - The record runs of release 1.3's tops were ``--only`` runs that left out the frozen check, which is how the revision's fault reached the release run.
+     - serious
+     - The record runs are whole sign-off runs of all five configurations.
+     - The record runs of release 1.4 (runs/release-6.rst).
+   * - R7-22
+     - The specification gave the top's SLVT share as 2.0% where the check of the same build gave 1.4%.
+     - minor
+     - Each document figure names the run or command it comes from; the SLVT figures are release 1.4's check.
+     - ``make check-slvt`` against the specification's SLVT budget by unit.
+   * - R7-23
+     - doc/ir.rst and its drop map described release 1.2, and the estimate with every node bank at full rate was not renewed for release 1.3.
+     - minor
+     - Both are brought to release 1.4 from its record runs.
+     - ``make picture-ir`` and ``make check-ir-hotspots`` on release 1.4's runs (doc/ir.rst).
