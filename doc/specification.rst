@@ -669,6 +669,7 @@ The requirements call for clock gating, and the power report of release 1.3 at t
 Release 1.3 gated only the slice's contexts.
 The top's 9,798 flip-flops ran on the free ``core_clk``, their register clock pins drew 15.7 of the top's own 35.0 mW, and 5,823 of them loaded in every cycle, most of them holding an entry that was empty.
 From release 1.4 both levels gate their clocks by register group.
+The RTL of release 1.4 was frozen at commit 5179ced, and the revision's patch in eco/ at 5bfff70 (hunk positions rebased onto the gated RTL).
 
 Rules
 ^^^^^
