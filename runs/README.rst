@@ -519,3 +519,33 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 747 and 4,374 hold cells
      - gating-layout-1.rst, gating-paths-1.rst
+   * - release 1.4 at the workload window after gating: sign-off power analysis on the final netlists of both levels, cells by unit before and after
+     - slice, top
+     - power only (``--only power``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - own cells 6.50 mW (slice, -28.3%) and 19.58 mW (top, -44.0%) at 1.125 GHz
+     - gating-power-1.rst
+   * - first record run of the base top, started while the slice's record run had emptied its folder
+     - top
+     - SIGNOFF FAIL: power, ir and levels found no slice report; every other check passed
+     - +98.6
+     - 0
+     - +5.1
+     - -
+     - 0
+     - -
+     - release-6.rst
+   * - record runs of all five configurations on the final build, whole runs with ``--record``
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five
+     - +84.0, +28.5; +98.6, +99.7, +44.2
+     - 0
+     - +8.2, +8.2; +5.1, +4.9, +4.9
+     - 15 markers, 1 edge short of tracks
+     - 0
+     - 14.40 and 15.40 mW; 139.71, 139.71 and 149.24 mW
+     - release-6.rst
