@@ -549,3 +549,33 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 14.40 and 15.40 mW; 139.71, 139.71 and 149.24 mW
      - release-6.rst
+   * - release 1.4: ``make signoff`` from a fresh clone of c60dcaf into an empty build folder, one run without a stop
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five; every project check passes; views built
+     - +84.0, +28.5; +98.6, +99.7, +44.2
+     - 0
+     - +8.2, +8.2; +5.1, +4.9, +4.9
+     - 1 edge short of tracks, 15 markers
+     - 0
+     - layouts equal to the record's byte for byte
+     - release-6.rst
+   * - first release runs of both slices, together beside the clone's base top run
+     - slice, both parts
+     - stopped by hand at 0.2 GB of available memory, before judging anything; run again one at a time
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-6.rst
+   * - release 1.4: ``signoff run --release`` on each of the five configurations of the clone's build
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five
+     - +84.0, +28.5; +98.6, +99.7, +44.2
+     - 0
+     - +8.2, +8.2; +5.1, +4.9, +4.9
+     - 1 edge short of tracks, 15 markers
+     - 0
+     - 14.40, 15.40, 139.71, 139.71 and 149.24 mW
+     - release-6.rst
