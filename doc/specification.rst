@@ -334,13 +334,15 @@ Slice
 ^^^^^
 
 The slice outline is a rectangle of aspect 1.6, standing.
-From the first estimate of 3,050 um2 of cells and 3,248 um2 of SRAM (4 x 16.72 x 42.0 + 8.36 x 42.0 + 14.63 x 6.0) at 53% utilization, the core is 11,880 um2, about 86 x 138 um.
 Utilization here is cells and macros over the core area as OpenROAD reports it, on the placed design with scan and before the clock tree.
-The outline is fixed from the measured area at RTL freeze (synthesis of commit 3105831):
+Its target is 53.0 +- 0.5% on the figure without spare cells.
 
-- Cells 2,763.2 um2, plus 349.2 um2 for their scan flops, grown by 5% for the taps and placement repair, give 3,268.0 um2.
-- With the SRAMs' 3,247.9 um2, the core must hold 6,515.9 um2, so at 53% it is 12,294 um2.
-- At aspect 1.6 and a 1.08 um margin, snapped to the 0.054 um site and the 0.27 um row, the core is 87.264 x 140.94 um (12,299 um2) and the die 89.424 x 143.1 um (12,796.6 um2).
+Releases 1.0 to 1.4 took the outline from synthesis at the first RTL freeze (3,268.0 um2 of cells with scan, taps and repair, and 3,247.9 um2 of SRAM at 53%): a core of 87.264 x 140.94 um and a die of 89.424 x 143.1 um (12,796.6 um2).
+After clock gating the placed design of release 1.4 filled 52.01% of that core without spares, so from release 1.5 the outline is sized from its measured placed area:
+
+- Release 1.4 placed 6,396.7 um2 without spares: 3,148.8 um2 of cells with scan, taps, port buffers and placement repair, and 3,247.9 um2 of SRAM.
+- At 53% the core must be 12,069 um2. No allowance is added, because the taps scale with the core and the window of 0.5 points holds about 60 um2 of growth either way.
+- At aspect 1.6 and a 1.08 um margin, with the die width a multiple of the top's 0.432 um slice grid and the height snapped to the 0.27 um row, the core is 86.4 x 139.59 um (12,060.6 um2) and the die 88.56 x 141.75 um (12,553.4 um2).
 
 The slice floorplan takes these figures as numbers and prints the utilization that the netlist gives in them.
 
