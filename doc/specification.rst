@@ -343,6 +343,7 @@ After clock gating the placed design of release 1.4 filled 52.01% of that core w
 - Release 1.4 placed 6,396.7 um2 without spares: 3,148.8 um2 of cells with scan, taps, port buffers and placement repair, and 3,247.9 um2 of SRAM.
 - At 53% the core must be 12,069 um2. No allowance is added, because the taps scale with the core and the window of 0.5 points holds about 60 um2 of growth either way.
 - At aspect 1.6 and a 1.08 um margin, with the die width a multiple of the top's 0.432 um slice grid and the height snapped to the 0.27 um row, the core is 86.4 x 139.59 um (12,060.6 um2) and the die 88.56 x 141.75 um (12,553.4 um2).
+- The first placement in this outline gave 53.11% without spares and 53.30% with them, so the placed area grew by 8.9 um2 (0.14%) with the shorter wires and the new repair.
 
 The slice floorplan takes these figures as numbers and prints the utilization that the netlist gives in them.
 

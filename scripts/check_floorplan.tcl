@@ -24,7 +24,7 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 
 # TARGETS
 set utilization_target 53.0
-set utilization_window 1.5
+set utilization_window 0.5
 set aspect_target 1.6
 set aspect_window 0.02
 set halo 0.54
@@ -69,9 +69,10 @@ foreach inst [$chip_block getInsts] {
 }
 
 # OUTLINE AND UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it, spares
-# included. Fill and decap are not there before the finish stage. The top
-# has no utilization target, so its figure is only reported.
+# Cells, taps and macros over the core, as sign-off counts it. The target
+# holds on the figure without spares. Fill and decap are not there before
+# the finish stage. The top has no utilization target, so its figure is
+# only reported.
 run_check utilization {
   set area 0.0
   set spare_area 0.0
@@ -84,9 +85,9 @@ run_check utilization {
   set utilization [expr {100.0 * $area / $core_area}]
   set without [expr {100.0 * ($area - $spare_area) / $core_area}]
   if {$block eq "lpm_slice"} {
-    verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_window}] \
-      [format "%.2f %% with spares, %.2f %% without (target %.1f +- %.1f)" $utilization $without \
-        $utilization_target $utilization_window]
+    verdict utilization [expr {abs($without - $utilization_target) <= $utilization_window}] \
+      [format "%.2f %% without spares (target %.1f +- %.1f), %.2f %% with them" $without \
+        $utilization_target $utilization_window $utilization]
   } else {
     puts [format "NOTE  %-22s %.2f %% with spares, %.2f %% without, not judged at the top" utilization $utilization $without]
   }

@@ -46,10 +46,11 @@ foreach inst [$chip getInsts] {
 }
 
 # OUTLINE
-# Fixed at RTL freeze from the measured area at 53% utilization.
+# Sized from release 1.4's placed area without spares (6,396.7 um2) at 53%
+# utilization and aspect 1.6.
 set margin 1.08
-set core_width 87.264
-set core_height 140.94
+set core_width 86.4
+set core_height 139.59
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
