@@ -360,13 +360,52 @@ Straps are denser over the node banks and decoders, where the IR hot spots are, 
 Top
 ^^^
 
-The top is a rectangle of about 400 x 360 um.
-The slices stand in two rows of four with 12 um channels.
-The south row is placed as drawn with pins north, and the north row is mirrored about the x axis with pins south, so that every slice faces the central band.
+The top is a rectangle of 389.0 x 367.2 um (142,847 um2) from release 1.5, 6.3% below release 1.4's 412.3 x 369.9 um (152,526 um2), whose outline is built from its commit.
+The slices stand in two rows of four around the central band.
+The south row is placed as drawn with pins north, and the north row is mirrored about the x axis with pins south, so that every slice faces the band.
+Slice origins sit on a 0.432 um grid, so that the slices' M5 pins land on the top's M5 tracks.
 
-The band is about 75 um tall and spans the die.
-Its height is set by the horizontal tracks at the hub, where about 1,300 signals pass on M4 and M6: the packet bus (514), the requests (192), and the responses, redirects and table data after their column merges.
-M4 has a pitch of 48 nm and M6 of 64 nm, so 1,300 signals take about 36 um of band height at full track use, and 72 um at the 50% that leaves room for vias, power and repair.
+Every width and height below comes from the routing demand of release 1.4's final global route (runs/area-measure-1.rst), counted as the nets that use each gcell on a layer against the layer's free tracks, those not under a supply strap.
+The router plans with about three quarters of the free tracks after its layer adjustment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Carries (busiest line, release 1.4)
+     - Width or height
+     - Use of free tracks
+   * - band
+     - the packet bus, requests, responses, redirects, table data, clock and scan chains: 1,537 nets and 1,752 tracks on M4 and M6 at the busiest column, 6.5 um east of the centre channel
+     - 75.06 um
+     - 68.3%
+   * - centre channel
+     - requests and responses from the north edge, table data and scan chains from the south edge: 230 to 250 nets on M5 and M7 at each mouth
+     - 11.664 um, the widest under 12 um on the slice grid
+     - 66%
+   * - outer channels
+     - scan chains (south row), redirects and requests (north row): 41 to 101 nets on M5 and M7, at most 91 at a mouth
+     - 6.048 um
+     - 46%
+   * - east strip
+     - column 3's scan chains: 52 nets on M5 and M7
+     - 4.32 um
+     - 36%
+   * - west strip
+     - no vertical wire outside the band
+     - 4.32 um (2.16 um left one gcell edge short of tracks)
+     -
+   * - end strips
+     - the south edge's ports and the north edge's request and response pins: 50 M4 and 30 M6 nets
+     - 3.24 um
+     - about 53%
+
+The band stays at 75.06 um.
+The 5% area target alone would need a band of about 62 um at release 1.4's widths, where the same demand would take 82% of the free tracks, more than the router plans with.
+Release 1.4's busiest column ran at 68.3%, one track over at the hub, and on the new slice the same band routed with no edge short of tracks after repair.
+So the band is kept at the height that its measured demand has closed at, and the area comes from the outer channels and the strips.
+The hub's demand was not lowered: its redirects (589 tracks at the busiest column), packet bus (400), requests (306) and table data (280) cross it as the RTL connects them.
+Placement density stays at 0.42 over the band. Lower densities and a cap on the hub were tried at global route and each cost setup, an edge short of tracks or the revision's timing (runs/area-trials-1.rst).
 
 The band's logic is arranged by column.
 Column k, under slices k and k+4, holds their skid entries, merges and table fan-out.
@@ -632,7 +671,7 @@ M8 and M9 may be at most 2 um wide, and wires of 1 um or more keep 1 um apart.
    * - M7
      - vertical
      - 0.544 um
-     - 10.109 um
+     - 10.022 um (14.4 um across an outer channel)
      - 5.4%
      - 7.4 ohm/sq
    * - M6 (band)
@@ -646,8 +685,8 @@ We expect the drop of each rail at the workload to add up as follows.
 
 - M8 and M9 carry the bump current sideways. Each rail's bumps sit on a lattice of one bump for every 5,450 um2, which gives each a cell of radius 41.6 um. A bump fed over its pad spreads its current from an effective radius of about 7 um, so the spreading drop is 8.4 mA x 1.25 ohm / 2 pi x (ln(41.6 / 7) - 0.5), about 2.1 mV.
 - An M8 to M9 via array has 17 x 17 cuts (0.022 ohm), and each rail has about 3,900 of them, so each carries about 60 uA and drops microvolts. The M7 to M8 arrays are about 0.05 ohm at about 100 uA each.
-- Sign-off draws a slice copy's current at the copy's M6 supply pins along its vertical centre line. One M7 pair is centred on that line in every slice column (the M7 pitch is a tenth of the slice pitch), so each of the copy's 43 VDD and 44 VSS supply straps (26 at the slice's regular pitch and the rest over the node banks) takes about 0.5 mA through a 21-cut stack (0.39 ohm) 0.35 um from the line, about 0.4 mV with the M6 piece. Between two M8 straps of its net (6.25 um apart) the centre M7 strap carries up to 0.5 mA over 3.1 um, about 1 mV.
-- The band's cells draw 35 mW over the band, fed by M7 at 10.1 um and M6 at 5.4 um, and the hub in the centre channel is the densest of them. We expect about 1 to 2 mV there.
+- Sign-off draws a slice copy's current at the copy's M6 supply pins along its vertical centre line. One M7 pair is centred on that line in every slice column, with four more on each side at 10.022 um and one on the centre channel's centre line, and the grid stage stops if a column's line has no pair. So each of the copy's 43 VDD and 44 VSS supply straps (26 at the slice's regular pitch and the rest over the node banks) takes about 0.5 mA through a 21-cut stack (0.39 ohm) 0.35 um from the line, about 0.4 mV with the M6 piece. Between two M8 straps of its net (6.25 um apart) the centre M7 strap carries up to 0.5 mA over 3.1 um, about 1 mV.
+- The band's cells draw 35 mW over the band, fed by M7 at about 10 um and M6 at 5.4 um, and the hub in the centre channel is the densest of them. We expect about 1 to 2 mV there.
 
 That is about 4 to 5 mV a rail against the top's 13.4 mV, on a uniform bump lattice.
 The load is not uniform, since most of a slice copy's straps lie at its node banks, at the die's north and south ends, about 30 um beyond the last bump row.
