@@ -429,9 +429,25 @@ picture-ir:
 
 # The global router's congestion markers after repair on a map of the die,
 # with those at the table hub listed, on the top's outline of 412.344 by 369.9 um.
-congestion-engine:
-	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine/reports/route_congestion.rpt --die 412.344 369.9
+congestion-engine: $(BUILD_ROOT)/lpm_engine/6_route.odb
+	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine/reports/route_congestion.rpt \
+	  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD_ROOT)/lpm_engine/6_route.def)
 .PHONY: congestion-engine
+
+# ROUTING DEMAND
+# The top's final global route, read from the route stage's guides: the
+# band's horizontal demand by column, the hub, the channel mouths and the
+# channels, each net by class.
+DEMAND_DIR ?= $(BUILD_ROOT)/lpm_engine/demand
+
+demand-engine: $(BUILD_ROOT)/lpm_engine/6_route.odb
+	@mkdir -p $(DEMAND_DIR)
+	@ROUTE_DB=$< GUIDES_OUT=$(DEMAND_DIR)/guides.txt BLOCK=lpm_engine BUILD=$(DEMAND_DIR) \
+	  $(PNR) scripts/route_guides.tcl > $(DEMAND_DIR)/route_guides.log 2>&1 \
+	  || { tail -20 $(DEMAND_DIR)/route_guides.log; exit 1; }
+	@python3 -B scripts/route_demand.py --guides $(DEMAND_DIR)/guides.txt --def $(BUILD_ROOT)/lpm_engine/6_route.def \
+	  $(foreach lef,$(LEFS) $(SLICE_VIEW_DIR)/lpm_slice.lef,--lef $(lef)) $(DEMAND_ARGS)
+.PHONY: demand-engine
 
 # BUMP FEED POINTS
 # Sign-off must read its configuration before anything is built, so it takes

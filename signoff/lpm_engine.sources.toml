@@ -2,790 +2,790 @@
 # Bump feed points of lpm_engine, written by flow/lpm_engine/pdn.tcl
 [power.sources]
 VDD = [
-  ["M9", 35.860, 28.950],
-  ["M9", 35.860, 30.950],
-  ["M9", 35.860, 32.950],
-  ["M9", 35.860, 34.950],
-  ["M9", 35.860, 36.950],
-  ["M9", 35.860, 38.950],
-  ["M9", 35.860, 40.950],
-  ["M9", 29.610, 28.950],
-  ["M9", 29.610, 30.950],
-  ["M9", 29.610, 32.950],
-  ["M9", 29.610, 34.950],
-  ["M9", 29.610, 36.950],
-  ["M9", 29.610, 38.950],
-  ["M9", 29.610, 40.950],
-  ["M9", 35.860, 128.950],
-  ["M9", 35.860, 130.950],
-  ["M9", 35.860, 132.950],
-  ["M9", 35.860, 134.950],
-  ["M9", 35.860, 136.950],
-  ["M9", 35.860, 138.950],
-  ["M9", 35.860, 140.950],
-  ["M9", 29.610, 128.950],
-  ["M9", 29.610, 130.950],
-  ["M9", 29.610, 132.950],
-  ["M9", 29.610, 134.950],
-  ["M9", 29.610, 136.950],
-  ["M9", 29.610, 138.950],
-  ["M9", 29.610, 140.950],
-  ["M9", 35.860, 228.950],
-  ["M9", 35.860, 230.950],
-  ["M9", 35.860, 232.950],
-  ["M9", 35.860, 234.950],
-  ["M9", 35.860, 236.950],
-  ["M9", 35.860, 238.950],
-  ["M9", 35.860, 240.950],
-  ["M9", 29.610, 228.950],
-  ["M9", 29.610, 230.950],
-  ["M9", 29.610, 232.950],
-  ["M9", 29.610, 234.950],
-  ["M9", 29.610, 236.950],
-  ["M9", 29.610, 238.950],
-  ["M9", 29.610, 240.950],
-  ["M9", 35.860, 328.950],
-  ["M9", 35.860, 330.950],
-  ["M9", 35.860, 332.950],
-  ["M9", 35.860, 334.950],
-  ["M9", 35.860, 336.950],
-  ["M9", 35.860, 338.950],
-  ["M9", 35.860, 340.950],
-  ["M9", 29.610, 328.950],
-  ["M9", 29.610, 330.950],
-  ["M9", 29.610, 332.950],
-  ["M9", 29.610, 334.950],
-  ["M9", 29.610, 336.950],
-  ["M9", 29.610, 338.950],
-  ["M9", 29.610, 340.950],
-  ["M9", 85.860, 78.950],
-  ["M9", 85.860, 80.950],
-  ["M9", 85.860, 82.950],
-  ["M9", 85.860, 84.950],
-  ["M9", 85.860, 86.950],
-  ["M9", 85.860, 88.950],
-  ["M9", 85.860, 90.950],
-  ["M9", 79.610, 78.950],
-  ["M9", 79.610, 80.950],
-  ["M9", 79.610, 82.950],
-  ["M9", 79.610, 84.950],
-  ["M9", 79.610, 86.950],
-  ["M9", 79.610, 88.950],
-  ["M9", 79.610, 90.950],
-  ["M9", 85.860, 178.950],
-  ["M9", 85.860, 180.950],
-  ["M9", 85.860, 182.950],
-  ["M9", 85.860, 184.950],
-  ["M9", 85.860, 186.950],
-  ["M9", 85.860, 188.950],
-  ["M9", 85.860, 190.950],
-  ["M9", 79.610, 178.950],
-  ["M9", 79.610, 180.950],
-  ["M9", 79.610, 182.950],
-  ["M9", 79.610, 184.950],
-  ["M9", 79.610, 186.950],
-  ["M9", 79.610, 188.950],
-  ["M9", 79.610, 190.950],
-  ["M9", 85.860, 278.950],
-  ["M9", 85.860, 280.950],
-  ["M9", 85.860, 282.950],
-  ["M9", 85.860, 284.950],
-  ["M9", 85.860, 286.950],
-  ["M9", 85.860, 288.950],
-  ["M9", 85.860, 290.950],
-  ["M9", 79.610, 278.950],
-  ["M9", 79.610, 280.950],
-  ["M9", 79.610, 282.950],
-  ["M9", 79.610, 284.950],
-  ["M9", 79.610, 286.950],
-  ["M9", 79.610, 288.950],
-  ["M9", 79.610, 290.950],
-  ["M9", 135.860, 28.950],
-  ["M9", 135.860, 30.950],
-  ["M9", 135.860, 32.950],
-  ["M9", 135.860, 34.950],
-  ["M9", 135.860, 36.950],
-  ["M9", 135.860, 38.950],
-  ["M9", 135.860, 40.950],
-  ["M9", 129.610, 28.950],
-  ["M9", 129.610, 30.950],
-  ["M9", 129.610, 32.950],
-  ["M9", 129.610, 34.950],
-  ["M9", 129.610, 36.950],
-  ["M9", 129.610, 38.950],
-  ["M9", 129.610, 40.950],
-  ["M9", 135.860, 128.950],
-  ["M9", 135.860, 130.950],
-  ["M9", 135.860, 132.950],
-  ["M9", 135.860, 134.950],
-  ["M9", 135.860, 136.950],
-  ["M9", 135.860, 138.950],
-  ["M9", 135.860, 140.950],
-  ["M9", 129.610, 128.950],
-  ["M9", 129.610, 130.950],
-  ["M9", 129.610, 132.950],
-  ["M9", 129.610, 134.950],
-  ["M9", 129.610, 136.950],
-  ["M9", 129.610, 138.950],
-  ["M9", 129.610, 140.950],
-  ["M9", 135.860, 228.950],
-  ["M9", 135.860, 230.950],
-  ["M9", 135.860, 232.950],
-  ["M9", 135.860, 234.950],
-  ["M9", 135.860, 236.950],
-  ["M9", 135.860, 238.950],
-  ["M9", 135.860, 240.950],
-  ["M9", 129.610, 228.950],
-  ["M9", 129.610, 230.950],
-  ["M9", 129.610, 232.950],
-  ["M9", 129.610, 234.950],
-  ["M9", 129.610, 236.950],
-  ["M9", 129.610, 238.950],
-  ["M9", 129.610, 240.950],
-  ["M9", 135.860, 328.950],
-  ["M9", 135.860, 330.950],
-  ["M9", 135.860, 332.950],
-  ["M9", 135.860, 334.950],
-  ["M9", 135.860, 336.950],
-  ["M9", 135.860, 338.950],
-  ["M9", 135.860, 340.950],
-  ["M9", 129.610, 328.950],
-  ["M9", 129.610, 330.950],
-  ["M9", 129.610, 332.950],
-  ["M9", 129.610, 334.950],
-  ["M9", 129.610, 336.950],
-  ["M9", 129.610, 338.950],
-  ["M9", 129.610, 340.950],
-  ["M9", 185.860, 78.950],
-  ["M9", 185.860, 80.950],
-  ["M9", 185.860, 82.950],
-  ["M9", 185.860, 84.950],
-  ["M9", 185.860, 86.950],
-  ["M9", 185.860, 88.950],
-  ["M9", 185.860, 90.950],
-  ["M9", 179.610, 78.950],
-  ["M9", 179.610, 80.950],
-  ["M9", 179.610, 82.950],
-  ["M9", 179.610, 84.950],
-  ["M9", 179.610, 86.950],
-  ["M9", 179.610, 88.950],
-  ["M9", 179.610, 90.950],
-  ["M9", 185.860, 178.950],
-  ["M9", 185.860, 180.950],
-  ["M9", 185.860, 182.950],
-  ["M9", 185.860, 184.950],
-  ["M9", 185.860, 186.950],
-  ["M9", 185.860, 188.950],
-  ["M9", 185.860, 190.950],
-  ["M9", 179.610, 178.950],
-  ["M9", 179.610, 180.950],
-  ["M9", 179.610, 182.950],
-  ["M9", 179.610, 184.950],
-  ["M9", 179.610, 186.950],
-  ["M9", 179.610, 188.950],
-  ["M9", 179.610, 190.950],
-  ["M9", 185.860, 278.950],
-  ["M9", 185.860, 280.950],
-  ["M9", 185.860, 282.950],
-  ["M9", 185.860, 284.950],
-  ["M9", 185.860, 286.950],
-  ["M9", 185.860, 288.950],
-  ["M9", 185.860, 290.950],
-  ["M9", 179.610, 278.950],
-  ["M9", 179.610, 280.950],
-  ["M9", 179.610, 282.950],
-  ["M9", 179.610, 284.950],
-  ["M9", 179.610, 286.950],
-  ["M9", 179.610, 288.950],
-  ["M9", 179.610, 290.950],
-  ["M9", 235.860, 28.950],
-  ["M9", 235.860, 30.950],
-  ["M9", 235.860, 32.950],
-  ["M9", 235.860, 34.950],
-  ["M9", 235.860, 36.950],
-  ["M9", 235.860, 38.950],
-  ["M9", 235.860, 40.950],
-  ["M9", 229.610, 28.950],
-  ["M9", 229.610, 30.950],
-  ["M9", 229.610, 32.950],
-  ["M9", 229.610, 34.950],
-  ["M9", 229.610, 36.950],
-  ["M9", 229.610, 38.950],
-  ["M9", 229.610, 40.950],
-  ["M9", 235.860, 128.950],
-  ["M9", 235.860, 130.950],
-  ["M9", 235.860, 132.950],
-  ["M9", 235.860, 134.950],
-  ["M9", 235.860, 136.950],
-  ["M9", 235.860, 138.950],
-  ["M9", 235.860, 140.950],
-  ["M9", 229.610, 128.950],
-  ["M9", 229.610, 130.950],
-  ["M9", 229.610, 132.950],
-  ["M9", 229.610, 134.950],
-  ["M9", 229.610, 136.950],
-  ["M9", 229.610, 138.950],
-  ["M9", 229.610, 140.950],
-  ["M9", 235.860, 228.950],
-  ["M9", 235.860, 230.950],
-  ["M9", 235.860, 232.950],
-  ["M9", 235.860, 234.950],
-  ["M9", 235.860, 236.950],
-  ["M9", 235.860, 238.950],
-  ["M9", 235.860, 240.950],
-  ["M9", 229.610, 228.950],
-  ["M9", 229.610, 230.950],
-  ["M9", 229.610, 232.950],
-  ["M9", 229.610, 234.950],
-  ["M9", 229.610, 236.950],
-  ["M9", 229.610, 238.950],
-  ["M9", 229.610, 240.950],
-  ["M9", 235.860, 328.950],
-  ["M9", 235.860, 330.950],
-  ["M9", 235.860, 332.950],
-  ["M9", 235.860, 334.950],
-  ["M9", 235.860, 336.950],
-  ["M9", 235.860, 338.950],
-  ["M9", 235.860, 340.950],
-  ["M9", 229.610, 328.950],
-  ["M9", 229.610, 330.950],
-  ["M9", 229.610, 332.950],
-  ["M9", 229.610, 334.950],
-  ["M9", 229.610, 336.950],
-  ["M9", 229.610, 338.950],
-  ["M9", 229.610, 340.950],
-  ["M9", 285.860, 78.950],
-  ["M9", 285.860, 80.950],
-  ["M9", 285.860, 82.950],
-  ["M9", 285.860, 84.950],
-  ["M9", 285.860, 86.950],
-  ["M9", 285.860, 88.950],
-  ["M9", 285.860, 90.950],
-  ["M9", 279.610, 78.950],
-  ["M9", 279.610, 80.950],
-  ["M9", 279.610, 82.950],
-  ["M9", 279.610, 84.950],
-  ["M9", 279.610, 86.950],
-  ["M9", 279.610, 88.950],
-  ["M9", 279.610, 90.950],
-  ["M9", 285.860, 178.950],
-  ["M9", 285.860, 180.950],
-  ["M9", 285.860, 182.950],
-  ["M9", 285.860, 184.950],
-  ["M9", 285.860, 186.950],
-  ["M9", 285.860, 188.950],
-  ["M9", 285.860, 190.950],
-  ["M9", 279.610, 178.950],
-  ["M9", 279.610, 180.950],
-  ["M9", 279.610, 182.950],
-  ["M9", 279.610, 184.950],
-  ["M9", 279.610, 186.950],
-  ["M9", 279.610, 188.950],
-  ["M9", 279.610, 190.950],
-  ["M9", 285.860, 278.950],
-  ["M9", 285.860, 280.950],
-  ["M9", 285.860, 282.950],
-  ["M9", 285.860, 284.950],
-  ["M9", 285.860, 286.950],
-  ["M9", 285.860, 288.950],
-  ["M9", 285.860, 290.950],
-  ["M9", 279.610, 278.950],
-  ["M9", 279.610, 280.950],
-  ["M9", 279.610, 282.950],
-  ["M9", 279.610, 284.950],
-  ["M9", 279.610, 286.950],
-  ["M9", 279.610, 288.950],
-  ["M9", 279.610, 290.950],
-  ["M9", 335.860, 28.950],
-  ["M9", 335.860, 30.950],
-  ["M9", 335.860, 32.950],
-  ["M9", 335.860, 34.950],
-  ["M9", 335.860, 36.950],
-  ["M9", 335.860, 38.950],
-  ["M9", 335.860, 40.950],
-  ["M9", 329.610, 28.950],
-  ["M9", 329.610, 30.950],
-  ["M9", 329.610, 32.950],
-  ["M9", 329.610, 34.950],
-  ["M9", 329.610, 36.950],
-  ["M9", 329.610, 38.950],
-  ["M9", 329.610, 40.950],
-  ["M9", 335.860, 128.950],
-  ["M9", 335.860, 130.950],
-  ["M9", 335.860, 132.950],
-  ["M9", 335.860, 134.950],
-  ["M9", 335.860, 136.950],
-  ["M9", 335.860, 138.950],
-  ["M9", 335.860, 140.950],
-  ["M9", 329.610, 128.950],
-  ["M9", 329.610, 130.950],
-  ["M9", 329.610, 132.950],
-  ["M9", 329.610, 134.950],
-  ["M9", 329.610, 136.950],
-  ["M9", 329.610, 138.950],
-  ["M9", 329.610, 140.950],
-  ["M9", 335.860, 228.950],
-  ["M9", 335.860, 230.950],
-  ["M9", 335.860, 232.950],
-  ["M9", 335.860, 234.950],
-  ["M9", 335.860, 236.950],
-  ["M9", 335.860, 238.950],
-  ["M9", 335.860, 240.950],
-  ["M9", 329.610, 228.950],
-  ["M9", 329.610, 230.950],
-  ["M9", 329.610, 232.950],
-  ["M9", 329.610, 234.950],
-  ["M9", 329.610, 236.950],
-  ["M9", 329.610, 238.950],
-  ["M9", 329.610, 240.950],
-  ["M9", 335.860, 328.950],
-  ["M9", 335.860, 330.950],
-  ["M9", 335.860, 332.950],
-  ["M9", 335.860, 334.950],
-  ["M9", 335.860, 336.950],
-  ["M9", 335.860, 338.950],
-  ["M9", 335.860, 340.950],
-  ["M9", 329.610, 328.950],
-  ["M9", 329.610, 330.950],
-  ["M9", 329.610, 332.950],
-  ["M9", 329.610, 334.950],
-  ["M9", 329.610, 336.950],
-  ["M9", 329.610, 338.950],
-  ["M9", 329.610, 340.950],
-  ["M9", 385.860, 78.950],
-  ["M9", 385.860, 80.950],
-  ["M9", 385.860, 82.950],
-  ["M9", 385.860, 84.950],
-  ["M9", 385.860, 86.950],
-  ["M9", 385.860, 88.950],
-  ["M9", 385.860, 90.950],
-  ["M9", 379.610, 78.950],
-  ["M9", 379.610, 80.950],
-  ["M9", 379.610, 82.950],
-  ["M9", 379.610, 84.950],
-  ["M9", 379.610, 86.950],
-  ["M9", 379.610, 88.950],
-  ["M9", 379.610, 90.950],
-  ["M9", 385.860, 178.950],
-  ["M9", 385.860, 180.950],
-  ["M9", 385.860, 182.950],
-  ["M9", 385.860, 184.950],
-  ["M9", 385.860, 186.950],
-  ["M9", 385.860, 188.950],
-  ["M9", 385.860, 190.950],
-  ["M9", 379.610, 178.950],
-  ["M9", 379.610, 180.950],
-  ["M9", 379.610, 182.950],
-  ["M9", 379.610, 184.950],
-  ["M9", 379.610, 186.950],
-  ["M9", 379.610, 188.950],
-  ["M9", 379.610, 190.950],
-  ["M9", 385.860, 278.950],
-  ["M9", 385.860, 280.950],
-  ["M9", 385.860, 282.950],
-  ["M9", 385.860, 284.950],
-  ["M9", 385.860, 286.950],
-  ["M9", 385.860, 288.950],
-  ["M9", 385.860, 290.950],
-  ["M9", 379.610, 278.950],
-  ["M9", 379.610, 280.950],
-  ["M9", 379.610, 282.950],
-  ["M9", 379.610, 284.950],
-  ["M9", 379.610, 286.950],
-  ["M9", 379.610, 288.950],
-  ["M9", 379.610, 290.950],
+  ["M9", 24.196, 27.600],
+  ["M9", 24.196, 29.600],
+  ["M9", 24.196, 31.600],
+  ["M9", 24.196, 33.600],
+  ["M9", 24.196, 35.600],
+  ["M9", 24.196, 37.600],
+  ["M9", 24.196, 39.600],
+  ["M9", 17.946, 27.600],
+  ["M9", 17.946, 29.600],
+  ["M9", 17.946, 31.600],
+  ["M9", 17.946, 33.600],
+  ["M9", 17.946, 35.600],
+  ["M9", 17.946, 37.600],
+  ["M9", 17.946, 39.600],
+  ["M9", 24.196, 127.600],
+  ["M9", 24.196, 129.600],
+  ["M9", 24.196, 131.600],
+  ["M9", 24.196, 133.600],
+  ["M9", 24.196, 135.600],
+  ["M9", 24.196, 137.600],
+  ["M9", 24.196, 139.600],
+  ["M9", 17.946, 127.600],
+  ["M9", 17.946, 129.600],
+  ["M9", 17.946, 131.600],
+  ["M9", 17.946, 133.600],
+  ["M9", 17.946, 135.600],
+  ["M9", 17.946, 137.600],
+  ["M9", 17.946, 139.600],
+  ["M9", 24.196, 227.600],
+  ["M9", 24.196, 229.600],
+  ["M9", 24.196, 231.600],
+  ["M9", 24.196, 233.600],
+  ["M9", 24.196, 235.600],
+  ["M9", 24.196, 237.600],
+  ["M9", 24.196, 239.600],
+  ["M9", 17.946, 227.600],
+  ["M9", 17.946, 229.600],
+  ["M9", 17.946, 231.600],
+  ["M9", 17.946, 233.600],
+  ["M9", 17.946, 235.600],
+  ["M9", 17.946, 237.600],
+  ["M9", 17.946, 239.600],
+  ["M9", 24.196, 327.600],
+  ["M9", 24.196, 329.600],
+  ["M9", 24.196, 331.600],
+  ["M9", 24.196, 333.600],
+  ["M9", 24.196, 335.600],
+  ["M9", 24.196, 337.600],
+  ["M9", 24.196, 339.600],
+  ["M9", 17.946, 327.600],
+  ["M9", 17.946, 329.600],
+  ["M9", 17.946, 331.600],
+  ["M9", 17.946, 333.600],
+  ["M9", 17.946, 335.600],
+  ["M9", 17.946, 337.600],
+  ["M9", 17.946, 339.600],
+  ["M9", 74.196, 77.600],
+  ["M9", 74.196, 79.600],
+  ["M9", 74.196, 81.600],
+  ["M9", 74.196, 83.600],
+  ["M9", 74.196, 85.600],
+  ["M9", 74.196, 87.600],
+  ["M9", 74.196, 89.600],
+  ["M9", 67.946, 77.600],
+  ["M9", 67.946, 79.600],
+  ["M9", 67.946, 81.600],
+  ["M9", 67.946, 83.600],
+  ["M9", 67.946, 85.600],
+  ["M9", 67.946, 87.600],
+  ["M9", 67.946, 89.600],
+  ["M9", 74.196, 177.600],
+  ["M9", 74.196, 179.600],
+  ["M9", 74.196, 181.600],
+  ["M9", 74.196, 183.600],
+  ["M9", 74.196, 185.600],
+  ["M9", 74.196, 187.600],
+  ["M9", 74.196, 189.600],
+  ["M9", 67.946, 177.600],
+  ["M9", 67.946, 179.600],
+  ["M9", 67.946, 181.600],
+  ["M9", 67.946, 183.600],
+  ["M9", 67.946, 185.600],
+  ["M9", 67.946, 187.600],
+  ["M9", 67.946, 189.600],
+  ["M9", 74.196, 277.600],
+  ["M9", 74.196, 279.600],
+  ["M9", 74.196, 281.600],
+  ["M9", 74.196, 283.600],
+  ["M9", 74.196, 285.600],
+  ["M9", 74.196, 287.600],
+  ["M9", 74.196, 289.600],
+  ["M9", 67.946, 277.600],
+  ["M9", 67.946, 279.600],
+  ["M9", 67.946, 281.600],
+  ["M9", 67.946, 283.600],
+  ["M9", 67.946, 285.600],
+  ["M9", 67.946, 287.600],
+  ["M9", 67.946, 289.600],
+  ["M9", 124.196, 27.600],
+  ["M9", 124.196, 29.600],
+  ["M9", 124.196, 31.600],
+  ["M9", 124.196, 33.600],
+  ["M9", 124.196, 35.600],
+  ["M9", 124.196, 37.600],
+  ["M9", 124.196, 39.600],
+  ["M9", 117.946, 27.600],
+  ["M9", 117.946, 29.600],
+  ["M9", 117.946, 31.600],
+  ["M9", 117.946, 33.600],
+  ["M9", 117.946, 35.600],
+  ["M9", 117.946, 37.600],
+  ["M9", 117.946, 39.600],
+  ["M9", 124.196, 127.600],
+  ["M9", 124.196, 129.600],
+  ["M9", 124.196, 131.600],
+  ["M9", 124.196, 133.600],
+  ["M9", 124.196, 135.600],
+  ["M9", 124.196, 137.600],
+  ["M9", 124.196, 139.600],
+  ["M9", 117.946, 127.600],
+  ["M9", 117.946, 129.600],
+  ["M9", 117.946, 131.600],
+  ["M9", 117.946, 133.600],
+  ["M9", 117.946, 135.600],
+  ["M9", 117.946, 137.600],
+  ["M9", 117.946, 139.600],
+  ["M9", 124.196, 227.600],
+  ["M9", 124.196, 229.600],
+  ["M9", 124.196, 231.600],
+  ["M9", 124.196, 233.600],
+  ["M9", 124.196, 235.600],
+  ["M9", 124.196, 237.600],
+  ["M9", 124.196, 239.600],
+  ["M9", 117.946, 227.600],
+  ["M9", 117.946, 229.600],
+  ["M9", 117.946, 231.600],
+  ["M9", 117.946, 233.600],
+  ["M9", 117.946, 235.600],
+  ["M9", 117.946, 237.600],
+  ["M9", 117.946, 239.600],
+  ["M9", 124.196, 327.600],
+  ["M9", 124.196, 329.600],
+  ["M9", 124.196, 331.600],
+  ["M9", 124.196, 333.600],
+  ["M9", 124.196, 335.600],
+  ["M9", 124.196, 337.600],
+  ["M9", 124.196, 339.600],
+  ["M9", 117.946, 327.600],
+  ["M9", 117.946, 329.600],
+  ["M9", 117.946, 331.600],
+  ["M9", 117.946, 333.600],
+  ["M9", 117.946, 335.600],
+  ["M9", 117.946, 337.600],
+  ["M9", 117.946, 339.600],
+  ["M9", 174.196, 77.600],
+  ["M9", 174.196, 79.600],
+  ["M9", 174.196, 81.600],
+  ["M9", 174.196, 83.600],
+  ["M9", 174.196, 85.600],
+  ["M9", 174.196, 87.600],
+  ["M9", 174.196, 89.600],
+  ["M9", 167.946, 77.600],
+  ["M9", 167.946, 79.600],
+  ["M9", 167.946, 81.600],
+  ["M9", 167.946, 83.600],
+  ["M9", 167.946, 85.600],
+  ["M9", 167.946, 87.600],
+  ["M9", 167.946, 89.600],
+  ["M9", 174.196, 177.600],
+  ["M9", 174.196, 179.600],
+  ["M9", 174.196, 181.600],
+  ["M9", 174.196, 183.600],
+  ["M9", 174.196, 185.600],
+  ["M9", 174.196, 187.600],
+  ["M9", 174.196, 189.600],
+  ["M9", 167.946, 177.600],
+  ["M9", 167.946, 179.600],
+  ["M9", 167.946, 181.600],
+  ["M9", 167.946, 183.600],
+  ["M9", 167.946, 185.600],
+  ["M9", 167.946, 187.600],
+  ["M9", 167.946, 189.600],
+  ["M9", 174.196, 277.600],
+  ["M9", 174.196, 279.600],
+  ["M9", 174.196, 281.600],
+  ["M9", 174.196, 283.600],
+  ["M9", 174.196, 285.600],
+  ["M9", 174.196, 287.600],
+  ["M9", 174.196, 289.600],
+  ["M9", 167.946, 277.600],
+  ["M9", 167.946, 279.600],
+  ["M9", 167.946, 281.600],
+  ["M9", 167.946, 283.600],
+  ["M9", 167.946, 285.600],
+  ["M9", 167.946, 287.600],
+  ["M9", 167.946, 289.600],
+  ["M9", 224.196, 27.600],
+  ["M9", 224.196, 29.600],
+  ["M9", 224.196, 31.600],
+  ["M9", 224.196, 33.600],
+  ["M9", 224.196, 35.600],
+  ["M9", 224.196, 37.600],
+  ["M9", 224.196, 39.600],
+  ["M9", 217.946, 27.600],
+  ["M9", 217.946, 29.600],
+  ["M9", 217.946, 31.600],
+  ["M9", 217.946, 33.600],
+  ["M9", 217.946, 35.600],
+  ["M9", 217.946, 37.600],
+  ["M9", 217.946, 39.600],
+  ["M9", 224.196, 127.600],
+  ["M9", 224.196, 129.600],
+  ["M9", 224.196, 131.600],
+  ["M9", 224.196, 133.600],
+  ["M9", 224.196, 135.600],
+  ["M9", 224.196, 137.600],
+  ["M9", 224.196, 139.600],
+  ["M9", 217.946, 127.600],
+  ["M9", 217.946, 129.600],
+  ["M9", 217.946, 131.600],
+  ["M9", 217.946, 133.600],
+  ["M9", 217.946, 135.600],
+  ["M9", 217.946, 137.600],
+  ["M9", 217.946, 139.600],
+  ["M9", 224.196, 227.600],
+  ["M9", 224.196, 229.600],
+  ["M9", 224.196, 231.600],
+  ["M9", 224.196, 233.600],
+  ["M9", 224.196, 235.600],
+  ["M9", 224.196, 237.600],
+  ["M9", 224.196, 239.600],
+  ["M9", 217.946, 227.600],
+  ["M9", 217.946, 229.600],
+  ["M9", 217.946, 231.600],
+  ["M9", 217.946, 233.600],
+  ["M9", 217.946, 235.600],
+  ["M9", 217.946, 237.600],
+  ["M9", 217.946, 239.600],
+  ["M9", 224.196, 327.600],
+  ["M9", 224.196, 329.600],
+  ["M9", 224.196, 331.600],
+  ["M9", 224.196, 333.600],
+  ["M9", 224.196, 335.600],
+  ["M9", 224.196, 337.600],
+  ["M9", 224.196, 339.600],
+  ["M9", 217.946, 327.600],
+  ["M9", 217.946, 329.600],
+  ["M9", 217.946, 331.600],
+  ["M9", 217.946, 333.600],
+  ["M9", 217.946, 335.600],
+  ["M9", 217.946, 337.600],
+  ["M9", 217.946, 339.600],
+  ["M9", 274.196, 77.600],
+  ["M9", 274.196, 79.600],
+  ["M9", 274.196, 81.600],
+  ["M9", 274.196, 83.600],
+  ["M9", 274.196, 85.600],
+  ["M9", 274.196, 87.600],
+  ["M9", 274.196, 89.600],
+  ["M9", 267.946, 77.600],
+  ["M9", 267.946, 79.600],
+  ["M9", 267.946, 81.600],
+  ["M9", 267.946, 83.600],
+  ["M9", 267.946, 85.600],
+  ["M9", 267.946, 87.600],
+  ["M9", 267.946, 89.600],
+  ["M9", 274.196, 177.600],
+  ["M9", 274.196, 179.600],
+  ["M9", 274.196, 181.600],
+  ["M9", 274.196, 183.600],
+  ["M9", 274.196, 185.600],
+  ["M9", 274.196, 187.600],
+  ["M9", 274.196, 189.600],
+  ["M9", 267.946, 177.600],
+  ["M9", 267.946, 179.600],
+  ["M9", 267.946, 181.600],
+  ["M9", 267.946, 183.600],
+  ["M9", 267.946, 185.600],
+  ["M9", 267.946, 187.600],
+  ["M9", 267.946, 189.600],
+  ["M9", 274.196, 277.600],
+  ["M9", 274.196, 279.600],
+  ["M9", 274.196, 281.600],
+  ["M9", 274.196, 283.600],
+  ["M9", 274.196, 285.600],
+  ["M9", 274.196, 287.600],
+  ["M9", 274.196, 289.600],
+  ["M9", 267.946, 277.600],
+  ["M9", 267.946, 279.600],
+  ["M9", 267.946, 281.600],
+  ["M9", 267.946, 283.600],
+  ["M9", 267.946, 285.600],
+  ["M9", 267.946, 287.600],
+  ["M9", 267.946, 289.600],
+  ["M9", 324.196, 27.600],
+  ["M9", 324.196, 29.600],
+  ["M9", 324.196, 31.600],
+  ["M9", 324.196, 33.600],
+  ["M9", 324.196, 35.600],
+  ["M9", 324.196, 37.600],
+  ["M9", 324.196, 39.600],
+  ["M9", 317.946, 27.600],
+  ["M9", 317.946, 29.600],
+  ["M9", 317.946, 31.600],
+  ["M9", 317.946, 33.600],
+  ["M9", 317.946, 35.600],
+  ["M9", 317.946, 37.600],
+  ["M9", 317.946, 39.600],
+  ["M9", 324.196, 127.600],
+  ["M9", 324.196, 129.600],
+  ["M9", 324.196, 131.600],
+  ["M9", 324.196, 133.600],
+  ["M9", 324.196, 135.600],
+  ["M9", 324.196, 137.600],
+  ["M9", 324.196, 139.600],
+  ["M9", 317.946, 127.600],
+  ["M9", 317.946, 129.600],
+  ["M9", 317.946, 131.600],
+  ["M9", 317.946, 133.600],
+  ["M9", 317.946, 135.600],
+  ["M9", 317.946, 137.600],
+  ["M9", 317.946, 139.600],
+  ["M9", 324.196, 227.600],
+  ["M9", 324.196, 229.600],
+  ["M9", 324.196, 231.600],
+  ["M9", 324.196, 233.600],
+  ["M9", 324.196, 235.600],
+  ["M9", 324.196, 237.600],
+  ["M9", 324.196, 239.600],
+  ["M9", 317.946, 227.600],
+  ["M9", 317.946, 229.600],
+  ["M9", 317.946, 231.600],
+  ["M9", 317.946, 233.600],
+  ["M9", 317.946, 235.600],
+  ["M9", 317.946, 237.600],
+  ["M9", 317.946, 239.600],
+  ["M9", 324.196, 327.600],
+  ["M9", 324.196, 329.600],
+  ["M9", 324.196, 331.600],
+  ["M9", 324.196, 333.600],
+  ["M9", 324.196, 335.600],
+  ["M9", 324.196, 337.600],
+  ["M9", 324.196, 339.600],
+  ["M9", 317.946, 327.600],
+  ["M9", 317.946, 329.600],
+  ["M9", 317.946, 331.600],
+  ["M9", 317.946, 333.600],
+  ["M9", 317.946, 335.600],
+  ["M9", 317.946, 337.600],
+  ["M9", 317.946, 339.600],
+  ["M9", 374.196, 77.600],
+  ["M9", 374.196, 79.600],
+  ["M9", 374.196, 81.600],
+  ["M9", 374.196, 83.600],
+  ["M9", 374.196, 85.600],
+  ["M9", 374.196, 87.600],
+  ["M9", 374.196, 89.600],
+  ["M9", 367.946, 77.600],
+  ["M9", 367.946, 79.600],
+  ["M9", 367.946, 81.600],
+  ["M9", 367.946, 83.600],
+  ["M9", 367.946, 85.600],
+  ["M9", 367.946, 87.600],
+  ["M9", 367.946, 89.600],
+  ["M9", 374.196, 177.600],
+  ["M9", 374.196, 179.600],
+  ["M9", 374.196, 181.600],
+  ["M9", 374.196, 183.600],
+  ["M9", 374.196, 185.600],
+  ["M9", 374.196, 187.600],
+  ["M9", 374.196, 189.600],
+  ["M9", 367.946, 177.600],
+  ["M9", 367.946, 179.600],
+  ["M9", 367.946, 181.600],
+  ["M9", 367.946, 183.600],
+  ["M9", 367.946, 185.600],
+  ["M9", 367.946, 187.600],
+  ["M9", 367.946, 189.600],
+  ["M9", 374.196, 277.600],
+  ["M9", 374.196, 279.600],
+  ["M9", 374.196, 281.600],
+  ["M9", 374.196, 283.600],
+  ["M9", 374.196, 285.600],
+  ["M9", 374.196, 287.600],
+  ["M9", 374.196, 289.600],
+  ["M9", 367.946, 277.600],
+  ["M9", 367.946, 279.600],
+  ["M9", 367.946, 281.600],
+  ["M9", 367.946, 283.600],
+  ["M9", 367.946, 285.600],
+  ["M9", 367.946, 287.600],
+  ["M9", 367.946, 289.600],
 ]
 VSS = [
-  ["M9", 32.734, 78.950],
-  ["M9", 32.734, 80.950],
-  ["M9", 32.734, 82.950],
-  ["M9", 32.734, 84.950],
-  ["M9", 32.734, 86.950],
-  ["M9", 32.734, 88.950],
-  ["M9", 32.734, 90.950],
-  ["M9", 26.484, 78.950],
-  ["M9", 26.484, 80.950],
-  ["M9", 26.484, 82.950],
-  ["M9", 26.484, 84.950],
-  ["M9", 26.484, 86.950],
-  ["M9", 26.484, 88.950],
-  ["M9", 26.484, 90.950],
-  ["M9", 32.734, 178.950],
-  ["M9", 32.734, 180.950],
-  ["M9", 32.734, 182.950],
-  ["M9", 32.734, 184.950],
-  ["M9", 32.734, 186.950],
-  ["M9", 32.734, 188.950],
-  ["M9", 32.734, 190.950],
-  ["M9", 26.484, 178.950],
-  ["M9", 26.484, 180.950],
-  ["M9", 26.484, 182.950],
-  ["M9", 26.484, 184.950],
-  ["M9", 26.484, 186.950],
-  ["M9", 26.484, 188.950],
-  ["M9", 26.484, 190.950],
-  ["M9", 32.734, 278.950],
-  ["M9", 32.734, 280.950],
-  ["M9", 32.734, 282.950],
-  ["M9", 32.734, 284.950],
-  ["M9", 32.734, 286.950],
-  ["M9", 32.734, 288.950],
-  ["M9", 32.734, 290.950],
-  ["M9", 26.484, 278.950],
-  ["M9", 26.484, 280.950],
-  ["M9", 26.484, 282.950],
-  ["M9", 26.484, 284.950],
-  ["M9", 26.484, 286.950],
-  ["M9", 26.484, 288.950],
-  ["M9", 26.484, 290.950],
-  ["M9", 82.734, 28.950],
-  ["M9", 82.734, 30.950],
-  ["M9", 82.734, 32.950],
-  ["M9", 82.734, 34.950],
-  ["M9", 82.734, 36.950],
-  ["M9", 82.734, 38.950],
-  ["M9", 82.734, 40.950],
-  ["M9", 76.484, 28.950],
-  ["M9", 76.484, 30.950],
-  ["M9", 76.484, 32.950],
-  ["M9", 76.484, 34.950],
-  ["M9", 76.484, 36.950],
-  ["M9", 76.484, 38.950],
-  ["M9", 76.484, 40.950],
-  ["M9", 82.734, 128.950],
-  ["M9", 82.734, 130.950],
-  ["M9", 82.734, 132.950],
-  ["M9", 82.734, 134.950],
-  ["M9", 82.734, 136.950],
-  ["M9", 82.734, 138.950],
-  ["M9", 82.734, 140.950],
-  ["M9", 76.484, 128.950],
-  ["M9", 76.484, 130.950],
-  ["M9", 76.484, 132.950],
-  ["M9", 76.484, 134.950],
-  ["M9", 76.484, 136.950],
-  ["M9", 76.484, 138.950],
-  ["M9", 76.484, 140.950],
-  ["M9", 82.734, 228.950],
-  ["M9", 82.734, 230.950],
-  ["M9", 82.734, 232.950],
-  ["M9", 82.734, 234.950],
-  ["M9", 82.734, 236.950],
-  ["M9", 82.734, 238.950],
-  ["M9", 82.734, 240.950],
-  ["M9", 76.484, 228.950],
-  ["M9", 76.484, 230.950],
-  ["M9", 76.484, 232.950],
-  ["M9", 76.484, 234.950],
-  ["M9", 76.484, 236.950],
-  ["M9", 76.484, 238.950],
-  ["M9", 76.484, 240.950],
-  ["M9", 82.734, 328.950],
-  ["M9", 82.734, 330.950],
-  ["M9", 82.734, 332.950],
-  ["M9", 82.734, 334.950],
-  ["M9", 82.734, 336.950],
-  ["M9", 82.734, 338.950],
-  ["M9", 82.734, 340.950],
-  ["M9", 76.484, 328.950],
-  ["M9", 76.484, 330.950],
-  ["M9", 76.484, 332.950],
-  ["M9", 76.484, 334.950],
-  ["M9", 76.484, 336.950],
-  ["M9", 76.484, 338.950],
-  ["M9", 76.484, 340.950],
-  ["M9", 132.734, 78.950],
-  ["M9", 132.734, 80.950],
-  ["M9", 132.734, 82.950],
-  ["M9", 132.734, 84.950],
-  ["M9", 132.734, 86.950],
-  ["M9", 132.734, 88.950],
-  ["M9", 132.734, 90.950],
-  ["M9", 126.484, 78.950],
-  ["M9", 126.484, 80.950],
-  ["M9", 126.484, 82.950],
-  ["M9", 126.484, 84.950],
-  ["M9", 126.484, 86.950],
-  ["M9", 126.484, 88.950],
-  ["M9", 126.484, 90.950],
-  ["M9", 132.734, 178.950],
-  ["M9", 132.734, 180.950],
-  ["M9", 132.734, 182.950],
-  ["M9", 132.734, 184.950],
-  ["M9", 132.734, 186.950],
-  ["M9", 132.734, 188.950],
-  ["M9", 132.734, 190.950],
-  ["M9", 126.484, 178.950],
-  ["M9", 126.484, 180.950],
-  ["M9", 126.484, 182.950],
-  ["M9", 126.484, 184.950],
-  ["M9", 126.484, 186.950],
-  ["M9", 126.484, 188.950],
-  ["M9", 126.484, 190.950],
-  ["M9", 132.734, 278.950],
-  ["M9", 132.734, 280.950],
-  ["M9", 132.734, 282.950],
-  ["M9", 132.734, 284.950],
-  ["M9", 132.734, 286.950],
-  ["M9", 132.734, 288.950],
-  ["M9", 132.734, 290.950],
-  ["M9", 126.484, 278.950],
-  ["M9", 126.484, 280.950],
-  ["M9", 126.484, 282.950],
-  ["M9", 126.484, 284.950],
-  ["M9", 126.484, 286.950],
-  ["M9", 126.484, 288.950],
-  ["M9", 126.484, 290.950],
-  ["M9", 182.734, 28.950],
-  ["M9", 182.734, 30.950],
-  ["M9", 182.734, 32.950],
-  ["M9", 182.734, 34.950],
-  ["M9", 182.734, 36.950],
-  ["M9", 182.734, 38.950],
-  ["M9", 182.734, 40.950],
-  ["M9", 176.484, 28.950],
-  ["M9", 176.484, 30.950],
-  ["M9", 176.484, 32.950],
-  ["M9", 176.484, 34.950],
-  ["M9", 176.484, 36.950],
-  ["M9", 176.484, 38.950],
-  ["M9", 176.484, 40.950],
-  ["M9", 182.734, 128.950],
-  ["M9", 182.734, 130.950],
-  ["M9", 182.734, 132.950],
-  ["M9", 182.734, 134.950],
-  ["M9", 182.734, 136.950],
-  ["M9", 182.734, 138.950],
-  ["M9", 182.734, 140.950],
-  ["M9", 176.484, 128.950],
-  ["M9", 176.484, 130.950],
-  ["M9", 176.484, 132.950],
-  ["M9", 176.484, 134.950],
-  ["M9", 176.484, 136.950],
-  ["M9", 176.484, 138.950],
-  ["M9", 176.484, 140.950],
-  ["M9", 182.734, 228.950],
-  ["M9", 182.734, 230.950],
-  ["M9", 182.734, 232.950],
-  ["M9", 182.734, 234.950],
-  ["M9", 182.734, 236.950],
-  ["M9", 182.734, 238.950],
-  ["M9", 182.734, 240.950],
-  ["M9", 176.484, 228.950],
-  ["M9", 176.484, 230.950],
-  ["M9", 176.484, 232.950],
-  ["M9", 176.484, 234.950],
-  ["M9", 176.484, 236.950],
-  ["M9", 176.484, 238.950],
-  ["M9", 176.484, 240.950],
-  ["M9", 182.734, 328.950],
-  ["M9", 182.734, 330.950],
-  ["M9", 182.734, 332.950],
-  ["M9", 182.734, 334.950],
-  ["M9", 182.734, 336.950],
-  ["M9", 182.734, 338.950],
-  ["M9", 182.734, 340.950],
-  ["M9", 176.484, 328.950],
-  ["M9", 176.484, 330.950],
-  ["M9", 176.484, 332.950],
-  ["M9", 176.484, 334.950],
-  ["M9", 176.484, 336.950],
-  ["M9", 176.484, 338.950],
-  ["M9", 176.484, 340.950],
-  ["M9", 232.734, 78.950],
-  ["M9", 232.734, 80.950],
-  ["M9", 232.734, 82.950],
-  ["M9", 232.734, 84.950],
-  ["M9", 232.734, 86.950],
-  ["M9", 232.734, 88.950],
-  ["M9", 232.734, 90.950],
-  ["M9", 226.484, 78.950],
-  ["M9", 226.484, 80.950],
-  ["M9", 226.484, 82.950],
-  ["M9", 226.484, 84.950],
-  ["M9", 226.484, 86.950],
-  ["M9", 226.484, 88.950],
-  ["M9", 226.484, 90.950],
-  ["M9", 232.734, 178.950],
-  ["M9", 232.734, 180.950],
-  ["M9", 232.734, 182.950],
-  ["M9", 232.734, 184.950],
-  ["M9", 232.734, 186.950],
-  ["M9", 232.734, 188.950],
-  ["M9", 232.734, 190.950],
-  ["M9", 226.484, 178.950],
-  ["M9", 226.484, 180.950],
-  ["M9", 226.484, 182.950],
-  ["M9", 226.484, 184.950],
-  ["M9", 226.484, 186.950],
-  ["M9", 226.484, 188.950],
-  ["M9", 226.484, 190.950],
-  ["M9", 232.734, 278.950],
-  ["M9", 232.734, 280.950],
-  ["M9", 232.734, 282.950],
-  ["M9", 232.734, 284.950],
-  ["M9", 232.734, 286.950],
-  ["M9", 232.734, 288.950],
-  ["M9", 232.734, 290.950],
-  ["M9", 226.484, 278.950],
-  ["M9", 226.484, 280.950],
-  ["M9", 226.484, 282.950],
-  ["M9", 226.484, 284.950],
-  ["M9", 226.484, 286.950],
-  ["M9", 226.484, 288.950],
-  ["M9", 226.484, 290.950],
-  ["M9", 282.734, 28.950],
-  ["M9", 282.734, 30.950],
-  ["M9", 282.734, 32.950],
-  ["M9", 282.734, 34.950],
-  ["M9", 282.734, 36.950],
-  ["M9", 282.734, 38.950],
-  ["M9", 282.734, 40.950],
-  ["M9", 276.484, 28.950],
-  ["M9", 276.484, 30.950],
-  ["M9", 276.484, 32.950],
-  ["M9", 276.484, 34.950],
-  ["M9", 276.484, 36.950],
-  ["M9", 276.484, 38.950],
-  ["M9", 276.484, 40.950],
-  ["M9", 282.734, 128.950],
-  ["M9", 282.734, 130.950],
-  ["M9", 282.734, 132.950],
-  ["M9", 282.734, 134.950],
-  ["M9", 282.734, 136.950],
-  ["M9", 282.734, 138.950],
-  ["M9", 282.734, 140.950],
-  ["M9", 276.484, 128.950],
-  ["M9", 276.484, 130.950],
-  ["M9", 276.484, 132.950],
-  ["M9", 276.484, 134.950],
-  ["M9", 276.484, 136.950],
-  ["M9", 276.484, 138.950],
-  ["M9", 276.484, 140.950],
-  ["M9", 282.734, 228.950],
-  ["M9", 282.734, 230.950],
-  ["M9", 282.734, 232.950],
-  ["M9", 282.734, 234.950],
-  ["M9", 282.734, 236.950],
-  ["M9", 282.734, 238.950],
-  ["M9", 282.734, 240.950],
-  ["M9", 276.484, 228.950],
-  ["M9", 276.484, 230.950],
-  ["M9", 276.484, 232.950],
-  ["M9", 276.484, 234.950],
-  ["M9", 276.484, 236.950],
-  ["M9", 276.484, 238.950],
-  ["M9", 276.484, 240.950],
-  ["M9", 282.734, 328.950],
-  ["M9", 282.734, 330.950],
-  ["M9", 282.734, 332.950],
-  ["M9", 282.734, 334.950],
-  ["M9", 282.734, 336.950],
-  ["M9", 282.734, 338.950],
-  ["M9", 282.734, 340.950],
-  ["M9", 276.484, 328.950],
-  ["M9", 276.484, 330.950],
-  ["M9", 276.484, 332.950],
-  ["M9", 276.484, 334.950],
-  ["M9", 276.484, 336.950],
-  ["M9", 276.484, 338.950],
-  ["M9", 276.484, 340.950],
-  ["M9", 332.734, 78.950],
-  ["M9", 332.734, 80.950],
-  ["M9", 332.734, 82.950],
-  ["M9", 332.734, 84.950],
-  ["M9", 332.734, 86.950],
-  ["M9", 332.734, 88.950],
-  ["M9", 332.734, 90.950],
-  ["M9", 326.484, 78.950],
-  ["M9", 326.484, 80.950],
-  ["M9", 326.484, 82.950],
-  ["M9", 326.484, 84.950],
-  ["M9", 326.484, 86.950],
-  ["M9", 326.484, 88.950],
-  ["M9", 326.484, 90.950],
-  ["M9", 332.734, 178.950],
-  ["M9", 332.734, 180.950],
-  ["M9", 332.734, 182.950],
-  ["M9", 332.734, 184.950],
-  ["M9", 332.734, 186.950],
-  ["M9", 332.734, 188.950],
-  ["M9", 332.734, 190.950],
-  ["M9", 326.484, 178.950],
-  ["M9", 326.484, 180.950],
-  ["M9", 326.484, 182.950],
-  ["M9", 326.484, 184.950],
-  ["M9", 326.484, 186.950],
-  ["M9", 326.484, 188.950],
-  ["M9", 326.484, 190.950],
-  ["M9", 332.734, 278.950],
-  ["M9", 332.734, 280.950],
-  ["M9", 332.734, 282.950],
-  ["M9", 332.734, 284.950],
-  ["M9", 332.734, 286.950],
-  ["M9", 332.734, 288.950],
-  ["M9", 332.734, 290.950],
-  ["M9", 326.484, 278.950],
-  ["M9", 326.484, 280.950],
-  ["M9", 326.484, 282.950],
-  ["M9", 326.484, 284.950],
-  ["M9", 326.484, 286.950],
-  ["M9", 326.484, 288.950],
-  ["M9", 326.484, 290.950],
-  ["M9", 382.734, 28.950],
-  ["M9", 382.734, 30.950],
-  ["M9", 382.734, 32.950],
-  ["M9", 382.734, 34.950],
-  ["M9", 382.734, 36.950],
-  ["M9", 382.734, 38.950],
-  ["M9", 382.734, 40.950],
-  ["M9", 376.484, 28.950],
-  ["M9", 376.484, 30.950],
-  ["M9", 376.484, 32.950],
-  ["M9", 376.484, 34.950],
-  ["M9", 376.484, 36.950],
-  ["M9", 376.484, 38.950],
-  ["M9", 376.484, 40.950],
-  ["M9", 382.734, 128.950],
-  ["M9", 382.734, 130.950],
-  ["M9", 382.734, 132.950],
-  ["M9", 382.734, 134.950],
-  ["M9", 382.734, 136.950],
-  ["M9", 382.734, 138.950],
-  ["M9", 382.734, 140.950],
-  ["M9", 376.484, 128.950],
-  ["M9", 376.484, 130.950],
-  ["M9", 376.484, 132.950],
-  ["M9", 376.484, 134.950],
-  ["M9", 376.484, 136.950],
-  ["M9", 376.484, 138.950],
-  ["M9", 376.484, 140.950],
-  ["M9", 382.734, 228.950],
-  ["M9", 382.734, 230.950],
-  ["M9", 382.734, 232.950],
-  ["M9", 382.734, 234.950],
-  ["M9", 382.734, 236.950],
-  ["M9", 382.734, 238.950],
-  ["M9", 382.734, 240.950],
-  ["M9", 376.484, 228.950],
-  ["M9", 376.484, 230.950],
-  ["M9", 376.484, 232.950],
-  ["M9", 376.484, 234.950],
-  ["M9", 376.484, 236.950],
-  ["M9", 376.484, 238.950],
-  ["M9", 376.484, 240.950],
-  ["M9", 382.734, 328.950],
-  ["M9", 382.734, 330.950],
-  ["M9", 382.734, 332.950],
-  ["M9", 382.734, 334.950],
-  ["M9", 382.734, 336.950],
-  ["M9", 382.734, 338.950],
-  ["M9", 382.734, 340.950],
-  ["M9", 376.484, 328.950],
-  ["M9", 376.484, 330.950],
-  ["M9", 376.484, 332.950],
-  ["M9", 376.484, 334.950],
-  ["M9", 376.484, 336.950],
-  ["M9", 376.484, 338.950],
-  ["M9", 376.484, 340.950],
+  ["M9", 21.070, 77.600],
+  ["M9", 21.070, 79.600],
+  ["M9", 21.070, 81.600],
+  ["M9", 21.070, 83.600],
+  ["M9", 21.070, 85.600],
+  ["M9", 21.070, 87.600],
+  ["M9", 21.070, 89.600],
+  ["M9", 14.820, 77.600],
+  ["M9", 14.820, 79.600],
+  ["M9", 14.820, 81.600],
+  ["M9", 14.820, 83.600],
+  ["M9", 14.820, 85.600],
+  ["M9", 14.820, 87.600],
+  ["M9", 14.820, 89.600],
+  ["M9", 21.070, 177.600],
+  ["M9", 21.070, 179.600],
+  ["M9", 21.070, 181.600],
+  ["M9", 21.070, 183.600],
+  ["M9", 21.070, 185.600],
+  ["M9", 21.070, 187.600],
+  ["M9", 21.070, 189.600],
+  ["M9", 14.820, 177.600],
+  ["M9", 14.820, 179.600],
+  ["M9", 14.820, 181.600],
+  ["M9", 14.820, 183.600],
+  ["M9", 14.820, 185.600],
+  ["M9", 14.820, 187.600],
+  ["M9", 14.820, 189.600],
+  ["M9", 21.070, 277.600],
+  ["M9", 21.070, 279.600],
+  ["M9", 21.070, 281.600],
+  ["M9", 21.070, 283.600],
+  ["M9", 21.070, 285.600],
+  ["M9", 21.070, 287.600],
+  ["M9", 21.070, 289.600],
+  ["M9", 14.820, 277.600],
+  ["M9", 14.820, 279.600],
+  ["M9", 14.820, 281.600],
+  ["M9", 14.820, 283.600],
+  ["M9", 14.820, 285.600],
+  ["M9", 14.820, 287.600],
+  ["M9", 14.820, 289.600],
+  ["M9", 71.070, 27.600],
+  ["M9", 71.070, 29.600],
+  ["M9", 71.070, 31.600],
+  ["M9", 71.070, 33.600],
+  ["M9", 71.070, 35.600],
+  ["M9", 71.070, 37.600],
+  ["M9", 71.070, 39.600],
+  ["M9", 64.820, 27.600],
+  ["M9", 64.820, 29.600],
+  ["M9", 64.820, 31.600],
+  ["M9", 64.820, 33.600],
+  ["M9", 64.820, 35.600],
+  ["M9", 64.820, 37.600],
+  ["M9", 64.820, 39.600],
+  ["M9", 71.070, 127.600],
+  ["M9", 71.070, 129.600],
+  ["M9", 71.070, 131.600],
+  ["M9", 71.070, 133.600],
+  ["M9", 71.070, 135.600],
+  ["M9", 71.070, 137.600],
+  ["M9", 71.070, 139.600],
+  ["M9", 64.820, 127.600],
+  ["M9", 64.820, 129.600],
+  ["M9", 64.820, 131.600],
+  ["M9", 64.820, 133.600],
+  ["M9", 64.820, 135.600],
+  ["M9", 64.820, 137.600],
+  ["M9", 64.820, 139.600],
+  ["M9", 71.070, 227.600],
+  ["M9", 71.070, 229.600],
+  ["M9", 71.070, 231.600],
+  ["M9", 71.070, 233.600],
+  ["M9", 71.070, 235.600],
+  ["M9", 71.070, 237.600],
+  ["M9", 71.070, 239.600],
+  ["M9", 64.820, 227.600],
+  ["M9", 64.820, 229.600],
+  ["M9", 64.820, 231.600],
+  ["M9", 64.820, 233.600],
+  ["M9", 64.820, 235.600],
+  ["M9", 64.820, 237.600],
+  ["M9", 64.820, 239.600],
+  ["M9", 71.070, 327.600],
+  ["M9", 71.070, 329.600],
+  ["M9", 71.070, 331.600],
+  ["M9", 71.070, 333.600],
+  ["M9", 71.070, 335.600],
+  ["M9", 71.070, 337.600],
+  ["M9", 71.070, 339.600],
+  ["M9", 64.820, 327.600],
+  ["M9", 64.820, 329.600],
+  ["M9", 64.820, 331.600],
+  ["M9", 64.820, 333.600],
+  ["M9", 64.820, 335.600],
+  ["M9", 64.820, 337.600],
+  ["M9", 64.820, 339.600],
+  ["M9", 121.070, 77.600],
+  ["M9", 121.070, 79.600],
+  ["M9", 121.070, 81.600],
+  ["M9", 121.070, 83.600],
+  ["M9", 121.070, 85.600],
+  ["M9", 121.070, 87.600],
+  ["M9", 121.070, 89.600],
+  ["M9", 114.820, 77.600],
+  ["M9", 114.820, 79.600],
+  ["M9", 114.820, 81.600],
+  ["M9", 114.820, 83.600],
+  ["M9", 114.820, 85.600],
+  ["M9", 114.820, 87.600],
+  ["M9", 114.820, 89.600],
+  ["M9", 121.070, 177.600],
+  ["M9", 121.070, 179.600],
+  ["M9", 121.070, 181.600],
+  ["M9", 121.070, 183.600],
+  ["M9", 121.070, 185.600],
+  ["M9", 121.070, 187.600],
+  ["M9", 121.070, 189.600],
+  ["M9", 114.820, 177.600],
+  ["M9", 114.820, 179.600],
+  ["M9", 114.820, 181.600],
+  ["M9", 114.820, 183.600],
+  ["M9", 114.820, 185.600],
+  ["M9", 114.820, 187.600],
+  ["M9", 114.820, 189.600],
+  ["M9", 121.070, 277.600],
+  ["M9", 121.070, 279.600],
+  ["M9", 121.070, 281.600],
+  ["M9", 121.070, 283.600],
+  ["M9", 121.070, 285.600],
+  ["M9", 121.070, 287.600],
+  ["M9", 121.070, 289.600],
+  ["M9", 114.820, 277.600],
+  ["M9", 114.820, 279.600],
+  ["M9", 114.820, 281.600],
+  ["M9", 114.820, 283.600],
+  ["M9", 114.820, 285.600],
+  ["M9", 114.820, 287.600],
+  ["M9", 114.820, 289.600],
+  ["M9", 171.070, 27.600],
+  ["M9", 171.070, 29.600],
+  ["M9", 171.070, 31.600],
+  ["M9", 171.070, 33.600],
+  ["M9", 171.070, 35.600],
+  ["M9", 171.070, 37.600],
+  ["M9", 171.070, 39.600],
+  ["M9", 164.820, 27.600],
+  ["M9", 164.820, 29.600],
+  ["M9", 164.820, 31.600],
+  ["M9", 164.820, 33.600],
+  ["M9", 164.820, 35.600],
+  ["M9", 164.820, 37.600],
+  ["M9", 164.820, 39.600],
+  ["M9", 171.070, 127.600],
+  ["M9", 171.070, 129.600],
+  ["M9", 171.070, 131.600],
+  ["M9", 171.070, 133.600],
+  ["M9", 171.070, 135.600],
+  ["M9", 171.070, 137.600],
+  ["M9", 171.070, 139.600],
+  ["M9", 164.820, 127.600],
+  ["M9", 164.820, 129.600],
+  ["M9", 164.820, 131.600],
+  ["M9", 164.820, 133.600],
+  ["M9", 164.820, 135.600],
+  ["M9", 164.820, 137.600],
+  ["M9", 164.820, 139.600],
+  ["M9", 171.070, 227.600],
+  ["M9", 171.070, 229.600],
+  ["M9", 171.070, 231.600],
+  ["M9", 171.070, 233.600],
+  ["M9", 171.070, 235.600],
+  ["M9", 171.070, 237.600],
+  ["M9", 171.070, 239.600],
+  ["M9", 164.820, 227.600],
+  ["M9", 164.820, 229.600],
+  ["M9", 164.820, 231.600],
+  ["M9", 164.820, 233.600],
+  ["M9", 164.820, 235.600],
+  ["M9", 164.820, 237.600],
+  ["M9", 164.820, 239.600],
+  ["M9", 171.070, 327.600],
+  ["M9", 171.070, 329.600],
+  ["M9", 171.070, 331.600],
+  ["M9", 171.070, 333.600],
+  ["M9", 171.070, 335.600],
+  ["M9", 171.070, 337.600],
+  ["M9", 171.070, 339.600],
+  ["M9", 164.820, 327.600],
+  ["M9", 164.820, 329.600],
+  ["M9", 164.820, 331.600],
+  ["M9", 164.820, 333.600],
+  ["M9", 164.820, 335.600],
+  ["M9", 164.820, 337.600],
+  ["M9", 164.820, 339.600],
+  ["M9", 221.070, 77.600],
+  ["M9", 221.070, 79.600],
+  ["M9", 221.070, 81.600],
+  ["M9", 221.070, 83.600],
+  ["M9", 221.070, 85.600],
+  ["M9", 221.070, 87.600],
+  ["M9", 221.070, 89.600],
+  ["M9", 214.820, 77.600],
+  ["M9", 214.820, 79.600],
+  ["M9", 214.820, 81.600],
+  ["M9", 214.820, 83.600],
+  ["M9", 214.820, 85.600],
+  ["M9", 214.820, 87.600],
+  ["M9", 214.820, 89.600],
+  ["M9", 221.070, 177.600],
+  ["M9", 221.070, 179.600],
+  ["M9", 221.070, 181.600],
+  ["M9", 221.070, 183.600],
+  ["M9", 221.070, 185.600],
+  ["M9", 221.070, 187.600],
+  ["M9", 221.070, 189.600],
+  ["M9", 214.820, 177.600],
+  ["M9", 214.820, 179.600],
+  ["M9", 214.820, 181.600],
+  ["M9", 214.820, 183.600],
+  ["M9", 214.820, 185.600],
+  ["M9", 214.820, 187.600],
+  ["M9", 214.820, 189.600],
+  ["M9", 221.070, 277.600],
+  ["M9", 221.070, 279.600],
+  ["M9", 221.070, 281.600],
+  ["M9", 221.070, 283.600],
+  ["M9", 221.070, 285.600],
+  ["M9", 221.070, 287.600],
+  ["M9", 221.070, 289.600],
+  ["M9", 214.820, 277.600],
+  ["M9", 214.820, 279.600],
+  ["M9", 214.820, 281.600],
+  ["M9", 214.820, 283.600],
+  ["M9", 214.820, 285.600],
+  ["M9", 214.820, 287.600],
+  ["M9", 214.820, 289.600],
+  ["M9", 271.070, 27.600],
+  ["M9", 271.070, 29.600],
+  ["M9", 271.070, 31.600],
+  ["M9", 271.070, 33.600],
+  ["M9", 271.070, 35.600],
+  ["M9", 271.070, 37.600],
+  ["M9", 271.070, 39.600],
+  ["M9", 264.820, 27.600],
+  ["M9", 264.820, 29.600],
+  ["M9", 264.820, 31.600],
+  ["M9", 264.820, 33.600],
+  ["M9", 264.820, 35.600],
+  ["M9", 264.820, 37.600],
+  ["M9", 264.820, 39.600],
+  ["M9", 271.070, 127.600],
+  ["M9", 271.070, 129.600],
+  ["M9", 271.070, 131.600],
+  ["M9", 271.070, 133.600],
+  ["M9", 271.070, 135.600],
+  ["M9", 271.070, 137.600],
+  ["M9", 271.070, 139.600],
+  ["M9", 264.820, 127.600],
+  ["M9", 264.820, 129.600],
+  ["M9", 264.820, 131.600],
+  ["M9", 264.820, 133.600],
+  ["M9", 264.820, 135.600],
+  ["M9", 264.820, 137.600],
+  ["M9", 264.820, 139.600],
+  ["M9", 271.070, 227.600],
+  ["M9", 271.070, 229.600],
+  ["M9", 271.070, 231.600],
+  ["M9", 271.070, 233.600],
+  ["M9", 271.070, 235.600],
+  ["M9", 271.070, 237.600],
+  ["M9", 271.070, 239.600],
+  ["M9", 264.820, 227.600],
+  ["M9", 264.820, 229.600],
+  ["M9", 264.820, 231.600],
+  ["M9", 264.820, 233.600],
+  ["M9", 264.820, 235.600],
+  ["M9", 264.820, 237.600],
+  ["M9", 264.820, 239.600],
+  ["M9", 271.070, 327.600],
+  ["M9", 271.070, 329.600],
+  ["M9", 271.070, 331.600],
+  ["M9", 271.070, 333.600],
+  ["M9", 271.070, 335.600],
+  ["M9", 271.070, 337.600],
+  ["M9", 271.070, 339.600],
+  ["M9", 264.820, 327.600],
+  ["M9", 264.820, 329.600],
+  ["M9", 264.820, 331.600],
+  ["M9", 264.820, 333.600],
+  ["M9", 264.820, 335.600],
+  ["M9", 264.820, 337.600],
+  ["M9", 264.820, 339.600],
+  ["M9", 321.070, 77.600],
+  ["M9", 321.070, 79.600],
+  ["M9", 321.070, 81.600],
+  ["M9", 321.070, 83.600],
+  ["M9", 321.070, 85.600],
+  ["M9", 321.070, 87.600],
+  ["M9", 321.070, 89.600],
+  ["M9", 314.820, 77.600],
+  ["M9", 314.820, 79.600],
+  ["M9", 314.820, 81.600],
+  ["M9", 314.820, 83.600],
+  ["M9", 314.820, 85.600],
+  ["M9", 314.820, 87.600],
+  ["M9", 314.820, 89.600],
+  ["M9", 321.070, 177.600],
+  ["M9", 321.070, 179.600],
+  ["M9", 321.070, 181.600],
+  ["M9", 321.070, 183.600],
+  ["M9", 321.070, 185.600],
+  ["M9", 321.070, 187.600],
+  ["M9", 321.070, 189.600],
+  ["M9", 314.820, 177.600],
+  ["M9", 314.820, 179.600],
+  ["M9", 314.820, 181.600],
+  ["M9", 314.820, 183.600],
+  ["M9", 314.820, 185.600],
+  ["M9", 314.820, 187.600],
+  ["M9", 314.820, 189.600],
+  ["M9", 321.070, 277.600],
+  ["M9", 321.070, 279.600],
+  ["M9", 321.070, 281.600],
+  ["M9", 321.070, 283.600],
+  ["M9", 321.070, 285.600],
+  ["M9", 321.070, 287.600],
+  ["M9", 321.070, 289.600],
+  ["M9", 314.820, 277.600],
+  ["M9", 314.820, 279.600],
+  ["M9", 314.820, 281.600],
+  ["M9", 314.820, 283.600],
+  ["M9", 314.820, 285.600],
+  ["M9", 314.820, 287.600],
+  ["M9", 314.820, 289.600],
+  ["M9", 371.070, 27.600],
+  ["M9", 371.070, 29.600],
+  ["M9", 371.070, 31.600],
+  ["M9", 371.070, 33.600],
+  ["M9", 371.070, 35.600],
+  ["M9", 371.070, 37.600],
+  ["M9", 371.070, 39.600],
+  ["M9", 364.820, 27.600],
+  ["M9", 364.820, 29.600],
+  ["M9", 364.820, 31.600],
+  ["M9", 364.820, 33.600],
+  ["M9", 364.820, 35.600],
+  ["M9", 364.820, 37.600],
+  ["M9", 364.820, 39.600],
+  ["M9", 371.070, 127.600],
+  ["M9", 371.070, 129.600],
+  ["M9", 371.070, 131.600],
+  ["M9", 371.070, 133.600],
+  ["M9", 371.070, 135.600],
+  ["M9", 371.070, 137.600],
+  ["M9", 371.070, 139.600],
+  ["M9", 364.820, 127.600],
+  ["M9", 364.820, 129.600],
+  ["M9", 364.820, 131.600],
+  ["M9", 364.820, 133.600],
+  ["M9", 364.820, 135.600],
+  ["M9", 364.820, 137.600],
+  ["M9", 364.820, 139.600],
+  ["M9", 371.070, 227.600],
+  ["M9", 371.070, 229.600],
+  ["M9", 371.070, 231.600],
+  ["M9", 371.070, 233.600],
+  ["M9", 371.070, 235.600],
+  ["M9", 371.070, 237.600],
+  ["M9", 371.070, 239.600],
+  ["M9", 364.820, 227.600],
+  ["M9", 364.820, 229.600],
+  ["M9", 364.820, 231.600],
+  ["M9", 364.820, 233.600],
+  ["M9", 364.820, 235.600],
+  ["M9", 364.820, 237.600],
+  ["M9", 364.820, 239.600],
+  ["M9", 371.070, 327.600],
+  ["M9", 371.070, 329.600],
+  ["M9", 371.070, 331.600],
+  ["M9", 371.070, 333.600],
+  ["M9", 371.070, 335.600],
+  ["M9", 371.070, 337.600],
+  ["M9", 371.070, 339.600],
+  ["M9", 364.820, 327.600],
+  ["M9", 364.820, 329.600],
+  ["M9", 364.820, 331.600],
+  ["M9", 364.820, 333.600],
+  ["M9", 364.820, 335.600],
+  ["M9", 364.820, 337.600],
+  ["M9", 364.820, 339.600],
 ]

@@ -48,21 +48,32 @@ set slice_height [um [$slice_master getHeight]]
 # OUTLINE
 # Two rows of four slices around the central band. Slice origins sit on
 # 0.432 um, a common multiple of the site width and the M5 pitch, so that
-# the slices' M5 pins land on the top's M5 tracks. The channel between
-# slices is the largest that this grid allows up to 12 um.
+# the slices' M5 pins land on the top's M5 tracks. The centre channel
+# carries the ports' requests and responses from the north edge and the
+# table data and scan chains from the south edge, so it keeps the widest
+# width on this grid up to 12 um. The outer channels and the east strip
+# carry a column's scan chains. The west strip carries nothing, but at
+# 2.16 um it left one gcell edge short of tracks at the centre channel.
 set site_width 0.054
 set row_height 0.27
 set slice_grid 0.432
 set margin 1.08
-set side 8.64
+set side_west 4.32
+set side_east 4.32
 set end 3.24
 set band 75.0
 set max_channel 12.0
+set outer_channel 6.048
 
-set slice_pitch [snap_down [expr {$slice_width + $max_channel}] $slice_grid]
-set channel [expr {$slice_pitch - $slice_width}]
-set west_x [snap_up [expr {$margin + $side}] $slice_grid]
-set core_width [snap_up [expr {$west_x - $margin + 3 * $slice_pitch + $slice_width + $side}] $site_width]
+set centre_channel [expr {[snap_down [expr {$slice_width + $max_channel}] $slice_grid] - $slice_width}]
+set west_x [snap_up [expr {$margin + $side_west}] $slice_grid]
+set column_x [list $west_x]
+foreach channel [list $outer_channel $centre_channel $outer_channel] {
+  lappend column_x [expr {[lindex $column_x end] + $slice_width + $channel}]
+}
+set row_west $west_x
+set row_east [expr {[lindex $column_x end] + $slice_width}]
+set core_width [snap_up [expr {$row_east - $margin + $side_east}] $site_width]
 set south_y [expr {$margin + $end}]
 set north_y [expr {$south_y + [snap_up [expr {$slice_height + $band}] $row_height]}]
 set core_height [snap_up [expr {$north_y + $slice_height + $end - $margin}] $row_height]
@@ -70,8 +81,9 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set band_bottom [expr {$south_y + $slice_height}]
 set band_top $north_y
-puts [format "Outline: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, band %.3f um (y %.3f to %.3f)" \
-  $die_width $die_height $slice_width $slice_height $channel [expr {$band_top - $band_bottom}] $band_bottom $band_top]
+puts [format "Outline: die %.3f x %.3f um (%.0f um2), slice %.3f x %.3f um, channels %.3f, %.3f and %.3f um, band %.3f um (y %.3f to %.3f)" \
+  $die_width $die_height [expr {$die_width * $die_height}] $slice_width $slice_height $outer_channel $centre_channel $outer_channel \
+  [expr {$band_top - $band_bottom}] $band_bottom $band_top]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -83,7 +95,7 @@ apply_settings
 # mirrored about the x axis so that its pins face south into the band.
 set column 0
 foreach name $slices {
-  set x [expr {$west_x + ($column % 4) * $slice_pitch}]
+  set x [lindex $column_x [expr {$column % 4}]]
   if {$column < 4} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation MX -exact
   } else {
@@ -139,8 +151,6 @@ foreach mterm [$slice_master getMTerms] {
 if {[llength $slice_scan_pins] != 2 * [llength $slices] * $slice_scan_bits} {
   error "[llength $slice_scan_pins] scan ports reach a slice, [expr {2 * [llength $slices] * $slice_scan_bits}] expected"
 }
-set row_west $west_x
-set row_east [expr {$west_x + 3 * $slice_pitch + $slice_width}]
 
 # The top's chains are stitched after the pins are placed, so their ports
 # have no load yet and could land anywhere in their region. A narrow region

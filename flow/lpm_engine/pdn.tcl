@@ -28,12 +28,13 @@ set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 # CORE GRID
 # Followpins on M1 and M2 and straps on M5 and M6 feed the band's cells, as
 # in the slice. M7 pairs come down on the band's M6 straps and on the
-# slices' M6 supply pins, ten to a slice pitch, with one pair centred on
-# each slice's vertical centre line, where sign-off draws the slice's
-# current. M8 and M9 carry power only, so they are a dense mesh of 2 um
-# straps (the layers' widest), eight pairs to a bump pitch, each bump's
-# centre between a VDD and a VSS strap so that every 16 um pad covers two
-# straps of its own net.
+# slices' M6 supply pins. Channels differ in width, so the pairs are laid
+# out by column: nine to a slice, one centred on its vertical centre line,
+# where sign-off draws the slice's current, and one on the centre
+# channel's centre line. M8 and M9 carry power only, so they are a dense
+# mesh of 2 um straps (the layers' widest), eight pairs to a bump pitch,
+# each bump's centre between a VDD and a VSS strap so that every 16 um pad
+# covers two straps of its own net.
 set slice_centres {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lpm_slice"} { continue }
@@ -42,12 +43,15 @@ foreach inst [$block getInsts] {
 }
 set slice_centres [lsort -real -unique $slice_centres]
 if {[llength $slice_centres] != 4} { error "expected four slice columns, found [llength $slice_centres]" }
-set slice_centre [lindex $slice_centres 0]
-set slice_pitch [expr {[lindex $slice_centres 1] - $slice_centre}]
 set m7_width 0.544
 set m7_spacing 0.16
-set m7_pitch [expr {round($slice_pitch * 100.0) / 1000.0}]
-set m7_offset [expr {fmod($slice_centre - ($m7_width + $m7_spacing) / 2.0 - $core_left, $m7_pitch)}]
+set m7_lead [expr {($m7_width + $m7_spacing) / 2.0}]
+set m7_pitch [expr {round(([lindex $slice_centres 2] - [lindex $slice_centres 1]) * 100.0) / 1000.0}]
+set m7_pairs {}
+foreach centre $slice_centres {
+  lappend m7_pairs [list [expr {$centre - 4 * $m7_pitch}] 9]
+}
+lappend m7_pairs [list [expr {([lindex $slice_centres 1] + [lindex $slice_centres 2]) / 2.0}] 1]
 
 set mesh_width 2.0
 set mesh_spacing 1.124
@@ -62,7 +66,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+foreach pairs $m7_pairs {
+  lassign $pairs first count
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr {$first - $m7_lead - $core_left}] -number_of_straps $count
+}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
@@ -81,6 +89,33 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells lpm_slice -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
+
+# Every slice centre line must carry a VDD and VSS pair of M7 straps.
+proc m7_straps {} {
+  set edges {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} { continue }
+        lappend edges [list $net_name [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}]]
+      }
+    }
+  }
+  return $edges
+}
+set m7_strap_list [m7_straps]
+foreach centre $slice_centres {
+  set found {}
+  foreach strap $m7_strap_list {
+    lassign $strap net_name left right
+    set middle [expr {($left + $right) / 2.0}]
+    if {abs(abs($middle - $centre) - $m7_lead) < 0.01} { lappend found $net_name }
+  }
+  if {[lsort -unique $found] ne {VDD VSS}} {
+    error "no M7 pair centred on the slice column at x = $centre um (found: $found)"
+  }
+}
+puts "M7 pairs centred on slice columns at [join [lmap centre $slice_centres { format %.3f $centre }] {, }] um"
 
 # BUMP FEED POINTS
 # A bump's pad contacts every M9 strap of its net that lies wholly under the

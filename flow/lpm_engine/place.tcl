@@ -62,8 +62,12 @@ foreach {stage pattern fraction} {1 *pkt_bus*stage1_* 0.25 2 *pkt_bus*stage2_* 0
 # clock gates the band's logic has fewer cells for the same wires, and at a
 # density of 0.55 it packed round the hub: the trial route of the placed top
 # left 82 gcell edges over capacity, 8 of them short of tracks. At 0.42 it
-# left 34, all with free tracks.
+# left 34, all with free tracks. Over the whole band 0.32 and 0.37 cleared
+# markers at the hub but cost setup at global route or left an edge short
+# of tracks, and a 30% cap on the hub alone spread the cfg_port registers
+# so far that the revision's spare gates could not meet timing.
 set density 0.42
+
 # The seed stays fixed so that runs repeat. Trials set PLACE_SEED to see
 # how far a result rests on the draw, and the flow never sets it.
 set seed 1
