@@ -356,14 +356,14 @@ $(ECO_BUILD)/stamps/eco_route.sum: FORCE $(ECO_BUILD)/6_eco_edit.def
 	  $(ECO_BUILD)/6_eco_edit.def $(ECO_BUILD)/eco_nets.txt
 
 $(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/stamps/eco_route.sum
-	@rm -f $@
+	@rm -f $@ $(ECO_BUILD)/eco_routed_nets.txt
 	@echo "ECO route of lpm_engine up to $(ECO_TOP_LAYER), log in $(ECO_BUILD)/logs/eco_route.log"
 	@$(ECO_ENV) ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(PNR) flow/lpm_engine-eco/route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
 
 $(ECO_BUILD)/6_eco_spliced.def: $(ECO_BUILD)/6_eco_routed.def scripts/splice_def.py
 	@python3 -B scripts/splice_def.py --target $(ECO_BUILD)/6_eco_edit.def --routes $< \
-	  --nets $(ECO_BUILD)/eco_nets.txt --out $@
+	  --nets $(ECO_BUILD)/eco_routed_nets.txt --out $@
 
 $(ECO_BUILD)/stamps/eco_finish.sum: FORCE $(ECO_BUILD)/6_eco_spliced.def
 	@$(stamp) $@ --setting "$(PERIOD_SETTING) $(PNR) $(TOOL_VERSIONS) $(SIGNOFF_MODE)" flow/lpm_engine-eco/finish.tcl flow/setup.tcl $(ECO_HOOKS) \

@@ -168,7 +168,7 @@ proc read_mode {mode} {
 # The delay cells are let in for the hold repair and barred again right
 # after it, so that no setup, slew or sizing repair can pick them. The cells
 # that it adds are counted by master in the log.
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin ""}} {
   global delay_cells
   set block [ord::get_db_block]
   set before [dict create]
@@ -177,7 +177,11 @@ proc repair_hold {margin} {
   }
 
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin
+  if {$setup_margin eq ""} {
+    repair_timing -hold -hold_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+  }
   set_dont_use $delay_cells
 
   set added [dict create]

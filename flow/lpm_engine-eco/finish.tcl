@@ -20,7 +20,7 @@ check_placement
 set faults [eco_wiring_faults]
 set drc [eco_route_violations $reports/finish_drc.rpt]
 
-set in [open $eco_build/eco_nets.txt]
+set in [open $eco_build/eco_routed_nets.txt]
 set changed [split [string trim [read $in]] "\n"]
 close $in
 set antennas 0

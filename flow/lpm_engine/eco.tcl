@@ -44,6 +44,11 @@ report_misses $reports/eco.txt $before
 # detailed routes of the packet bus inputs come out shorter than their
 # global routes. Hold under 7 ps at either corner or mode is repaired to 7 ps.
 set hold_reserve 7.0
+
+# The packet bus's first stage is clocked about 50 ps ahead of the tree's
+# mean arrival, so its input paths have little room on either side. Hold
+# cells stop where the estimated setup would fall under 10 ps.
+set setup_reserve 10.0
 set needed [expr {[dict get $before setup_ps] < 0.0 || [dict get $before hold_func_ps] < $hold_reserve
   || [dict get $before hold_shift_ps] < $hold_reserve}]
 
@@ -52,7 +57,8 @@ set needed [expr {[dict get $before setup_ps] < 0.0 || [dict get $before hold_fu
 # nets that run over the slices against crosstalk, as at global route.
 # The slices are FIRM and stay where the floorplan put them. Cells that
 # repair adds, resizes or moves lose their wires and are routed again.
-if {$needed} {
+proc repair_round {with_hold} {
+  global chip reports hold_reserve setup_reserve
   set placed [dict create]
   foreach inst [$chip getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -61,13 +67,15 @@ if {$needed} {
   global_route -start_incremental
   read_mode func
   repair_timing -setup -setup_margin 5
-  repair_hold $hold_reserve
+  if {$with_hold} {
+    repair_hold $hold_reserve $setup_reserve
 
-  # The shift mode has hold checks of its own, at the scan ports and on the
-  # chains, so hold is repaired in it too.
-  read_mode shift
-  repair_hold $hold_reserve
-  read_mode func
+    # The shift mode has hold checks of its own, at the scan ports and on
+    # the chains, so hold is repaired in it too.
+    read_mode shift
+    repair_hold $hold_reserve $setup_reserve
+    read_mode func
+  }
   buffer_bare_ports
   detailed_placement
   check_placement
@@ -93,9 +101,21 @@ if {$needed} {
   extract 6_eco_out
   set after [misses]
   set out [open $reports/eco.txt a]
-  puts $out "after the repair, [dict size $touched] nets routed again"
+  puts $out "after the [expr {$with_hold ? "repair" : "setup repair"}], [dict size $touched] nets routed again"
   close $out
   report_misses $reports/eco.txt $after
+  return $after
+}
+
+# The routed wires of the hold cells on the packet bus inputs can come out
+# longer than repair estimates them, and on release 1.5's outline the
+# first round left setup at -0.3 ps. A second round then repairs setup
+# alone.
+if {$needed} {
+  set after [repair_round 1]
+  if {[dict get $after setup_ps] < 0.0} {
+    repair_round 0
+  }
 }
 
 save_stage 6_eco
