@@ -714,7 +714,8 @@ check-parts:
 .PHONY: check-parts
 
 # The slice's two runs are small and run side by side, each with its log.
-signoff-slices:
+# They read the slice's GDS, which views-slice does not build.
+signoff-slices: gds-slice views-slice
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@status=0; pids=; \
 	for config in lpm_slice lpm_slice-1200mhz; do \
@@ -749,6 +750,32 @@ signoff:
 	$(MAKE) -k checks-eco
 	$(MAKE) views
 
+# RELEASE RUNS
+# The release bars on each configuration of a finished build, scheduled by
+# memory: a top run needs about 28 GB in its first 15 minutes and 12.5 GB
+# after, and a slice run about 7 GB with four cores. So the two slices run
+# together with four cores each, and then the three tops one at a time,
+# each into its own folder.
+RELEASE_DIR ?= $(BUILD_ROOT)/release
+
+release-runs:
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; pids=; \
+	for config in lpm_slice lpm_slice-1200mhz; do \
+	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release -j 4, log in $(RELEASE_DIR)/$$config.log"; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release -j 4 --out $(RELEASE_DIR)/$$config \
+	    > $(RELEASE_DIR)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in lpm_engine lpm_engine-eco lpm_engine-eco-1200mhz; do \
+	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release, log in $(RELEASE_DIR)/$$config.log"; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release --out $(RELEASE_DIR)/$$config \
+	    > $(RELEASE_DIR)/$$config.log 2>&1 || status=1; \
+	done; \
+	grep -h "^SIGNOFF" $(RELEASE_DIR)/*.log; \
+	exit $$status
+.PHONY: release-runs
+
 # HAND-OFF VIEWS
 # Both levels from their final databases: GDS, LEF, Liberty of each corner,
 # netlist, parasitics, the SDC of each mode, and the database itself with
@@ -775,6 +802,16 @@ views: gds-slice views-slice eco-engine views-engine-eco
 	@ls $(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory check-views-slice check-views-engine VIEWS_CHECK_DIR=$(HANDOFF_DIR)
 .PHONY: views
+
+# The hand-off folder is a copy, so it is checked against the final files
+# it was copied from.
+check-handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair))))
+	@for pair in $(HANDOFF_FILES); do \
+	  cmp -s $${pair%%:*} $(HANDOFF_DIR)/$${pair#*:} \
+	    || { echo "HANDOFF FAIL: $(HANDOFF_DIR)/$${pair#*:} is missing or differs from $${pair%%:*}, run make views"; exit 1; }; \
+	done
+	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR) equal the final files"
+.PHONY: check-handoff
 
 # VIEW CHECKS
 # The slice's hand-off views in a fresh session of the timer: LEF, netlist
