@@ -428,7 +428,7 @@ picture-ir:
 .PHONY: picture-engine picture-ir
 
 # The global router's congestion markers after repair on a map of the die,
-# with those at the table hub listed, on the top's outline of 412.344 by 369.9 um.
+# with those at the table hub listed, on the outline that the routed DEF gives.
 congestion-engine: $(BUILD_ROOT)/lpm_engine/6_route.odb
 	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine/reports/route_congestion.rpt \
 	  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD_ROOT)/lpm_engine/6_route.def)

@@ -9,6 +9,7 @@ Rows R4-1 to R4-6 come from reading the results of release 1.0 against the requi
 Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the revision ECO) against the requirements and the project at release 1.1, and rows R5-9 to R5-15 from the findings of that release's work.
 Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz grade) against the requirements and the project at release 1.2, and rows R6-5 to R6-15 from the findings of that release's work.
 Rows R7-1 to R7-8 come from one reading of the plan of release 1.4 (clock gating by register group) against the requirements and the project at release 1.3, and rows R7-9 onward from the findings of that release's work.
+Rows DR-34 to DR-39 come from one reading of the plan of release 1.5 (smaller outlines from measured area and routing demand) against the requirements and the project at release 1.4, and rows R8-1 onward from the findings of that release's work.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +420,63 @@ Rows R7-1 to R7-8 come from one reading of the plan of release 1.4 (clock gating
      - minor
      - Both are brought to release 1.4 from its record runs.
      - ``make picture-ir`` and ``make check-ir-hotspots`` on release 1.4's runs (doc/ir.rst).
+   * - DR-34
+     - The 5% area target needs a band of about 62 um at release 1.4's widths, where the specification's 1,300 hub signals would take 57.5% of the M4 and M6 tracks and the hub already ran one track over at 75 um. A band set by the area target overflows, and one set by the count at 50% (71 um) gives only 2.5%.
+     - serious
+     - The band's height comes from the measured demand: 1,752 of 2,566 free tracks (68.3%) at the busiest column of release 1.4, which would be 82% at 62 um. The band stays at 75.06 um and the area comes from the outer channels and strips. The hub's demand was not lowered, since its redirects, packet bus, requests and table data cross it as the RTL connects them.
+     - runs/area-measure-1.rst (demand by column); the global route after repair of every trial and of the final top (runs/area-trials-1.rst).
+   * - DR-35
+     - The slice's size was a back-calculation from its placed area, while the specification's synthesis-based method had landed 0.46 and 0.59 points high, and the floorplan check held 53 +- 1.5% on the figure with spares, so 53.6% would have passed a 53.0 +- 0.5% target.
+     - serious
+     - The outline is sized from release 1.4's measured placed area without spares (6,396.7 um2) with its allowance stated, and the check holds 53.0 +- 0.5% on the figure without spares.
+     - ``make check-utilization`` and ``make check-floorplan-slice`` (53.11%), which fail on the case ``floorplan_outline_tall.tcl`` (52.10%).
+   * - DR-36
+     - "No worse than 15 markers" fails the better route, since a pass with no edge short of tracks stops early with more markers over the adjusted capacity.
+     - serious
+     - Acceptance is no gcell edge short of tracks after repair, with the total overflow reported; markers are compared only between runs that end the same way.
+     - The final top's global route after repair (no edge short of tracks, 54 edges over the adjusted capacity) and ``make congestion-engine``.
+   * - DR-37
+     - Channels of unequal width break the top grid's M7 lattice, whose pitch was a tenth of the slice pitch, so slices 2, 3, 6 and 7 would lose their centred pair.
+     - moderate
+     - The grid lays its M7 pairs out by column, nine to a slice with one on its centre line and one on the centre channel's line, and the grid stage stops if a column's line has no pair.
+     - The grid stage's check, which stops on the case ``grid_pair_off_centre.sed``; static IR and hot spots at both parts.
+   * - DR-38
+     - A denser hub pushed a revision ECO net onto M6 in release 1.4, and the plan narrows channels while M6 and above stay frozen.
+     - serious
+     - The ECO is run on the trial outline before the outline is fixed, and its route step stops on any changed net above M5.
+     - ``make eco-engine`` and the revision's frozen check on the trial and on the final outline (runs/area-trials-1.rst); the revision's whole sign-off runs.
+   * - DR-39
+     - The target "144,900 um2 or less" admitted 0.3 um2 over 5%, the hold-cell figure mixed cells and pairs, and the packet bus's first stage stays a quarter of the die width from its pins, so a smaller band does not shorten its padded paths.
+     - minor
+     - Target 144,899 um2; hold cells and cell-to-endpoint pairs counted apart by cause; padding cut only at a cause that a report shows.
+     - The README's die-area row; ``scripts/hold_causes.py`` on release 1.4's and release 1.5's final tops (runs/area-measure-1.rst, runs/area-trials-1.rst).
+   * - R8-1
+     - The first sign-off runs of the new slice read release 1.4's slice GDS: ``views-slice`` does not build the GDS, and the top's build wrote it while the runs read, so ``lvs`` and ``drc`` failed on 480,110 missing wires.
+     - minor
+     - ``signoff-slices`` now depends on ``gds-slice`` and ``views-slice``.
+     - The slice runs that followed, which passed (runs/area-trials-1.rst).
+   * - R8-2
+     - On the trial outline with a 30% cap east of the centre channel, the revision's ECO route left three end-of-line faults on M2 between two changed nets hemmed in by held wires, and further router calls ended the same.
+     - moderate
+     - The route step releases held signal nets on M1 to M4 within 1 um of a fault that it cannot clear and routes them with the changed nets, within the revision's layers.
+     - ``make eco-engine`` on that outline (17 nets released, no fault, every net within M5), runs/area-trials-1.rst.
+   * - R8-3
+     - On the same outline the revision missed setup by 510.8 ps, because the cap spread the ``cfg_port`` registers, its two spare islands stood 72 um apart, and the ECO's nearest-spare choice alternated between them along one path.
+     - serious
+     - The cap was dropped and the placement without it taken (islands 39 um apart). The ECO's choice of spares was not changed, so islands of one unit far apart remain a weakness.
+     - The revision's finish timing on the final outline (+14.6 ps at the grade) and its sign-off runs.
+   * - R8-4
+     - On the final outline, hold repair on the routed top took setup from +59.0 ps to -0.3 ps at the grade, on a packet bus input padded with an HB1 and an HB3 cell, since the first stage is clocked 52 ps ahead of the mean arrival.
+     - serious
+     - Hold cells stop where the estimated setup would fall under 10 ps, and a second round repairs setup alone when the first leaves it negative (+16.0 ps).
+     - The route stage's ``eco.txt`` and the top's sign-off runs at both parts.
+   * - R8-5
+     - A 2.16 um west strip, which carries no vertical wire outside the band, left one gcell edge short of tracks after repair in the whole flow.
+     - minor
+     - The west strip stays at 4.32 um.
+     - The global route after repair of the final top.
+   * - R8-6
+     - The earlier hold-cell figures by cause (1,728, 773 and 594 pairs) could not be reproduced, since the repository did not hold their rules.
+     - minor
+     - ``scripts/hold_causes.py`` counts cells and pairs by stated rules, and both releases are counted by it.
+     - runs/area-measure-1.rst and runs/area-trials-1.rst.

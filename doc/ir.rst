@@ -1,9 +1,9 @@
 Static IR drop
 ==============
 
-These notes give the power and the static IR drop of both levels as the release 1.4 run measured them (runs/release-6.rst), with the figures of release 1.3 beside them (runs/release-5.rst).
-Release 1.4 gates the clocks of both levels by register group (doc/specification.rst, section Clock gating) on the same outlines, grids and bumps.
-The revision ECO of the top changes 62 nets in metal and reads the same power as its base; its drop is in the last table.
+These notes give the power and the static IR drop of both levels as the record runs of release 1.5 measured them (runs/area-trials-1.rst), with the figures of release 1.4 beside them (runs/release-6.rst).
+Release 1.5 has smaller outlines at both levels (doc/specification.rst, section Floorplan): the slice is 88.56 x 141.75 um, and the top 389.016 x 367.2 um with narrower outer channels and strips, the grid's M7 pairs laid out by column and 56 bumps on the same 50 um rule.
+The revision ECO of the top changes 67 nets in metal and reads the same power as its base; its drop is in the last table.
 The specification's Power section derives the grids and the limits, and its Power virus subsection derives the rates that the runs reach.
 Every figure that includes the SRAMs rests on the specification's fixed SRAM power estimates and is an estimate.
 Power is at the typical corner, as sign-off computes it, at 1.125 GHz unless a row names the grade.
@@ -22,30 +22,29 @@ Power
    :header-rows: 1
 
    * - Level
-     - Total, 1.4 (1.3)
+     - Total, 1.5 (1.4)
      - SRAMs (estimate)
-     - Clock network, 1.4 (1.3)
-     - Other cells, 1.4 (1.3)
+     - Clock network, 1.5 (1.4)
+     - Other cells, 1.5 (1.4)
    * - ``lpm_slice``, each copy
-     - 14.40 mW (17.05 mW)
-     - 7.53 mW (7.56 mW)
-     - 1.59 mW (2.37 mW)
-     - 5.28 mW (7.12 mW)
+     - 14.39 mW (14.40 mW)
+     - 7.53 mW (7.53 mW)
+     - 1.59 mW (1.59 mW)
+     - 5.27 mW (5.28 mW)
    * - ``lpm_engine``, own cells
-     - 24.53 mW (39.14 mW)
+     - 24.18 mW (24.53 mW)
      - none
-     - 3.11 mW (6.19 mW)
-     - 21.42 mW (32.95 mW)
+     - 3.05 mW (3.11 mW)
+     - 21.13 mW (21.42 mW)
    * - ``lpm_engine`` with the eight copies
-     - 139.71 mW (175.56 mW)
-     - 60.20 mW (60.51 mW)
-     - 15.84 mW (25.13 mW)
-     - 63.67 mW (89.92 mW)
+     - 139.31 mW (139.71 mW)
+     - 60.21 mW (60.20 mW)
+     - 15.76 mW (15.84 mW)
+     - 63.34 mW (63.67 mW)
 
-With the gates each slice copy draws 2.66 mW less at the virus and the top's own cells 14.61 mW less at the ceiling, 35.85 mW less in all with the copies.
-At the ceiling window every port and the redirect path are full, so the gates of the crossbar, the redirect path and the merge open far more often than at the workload window, where the top's own cells fell by 44% (runs/gating-power-1.rst); here they fall by 37%.
-``make check-level-power`` confirmed that the top's 139.71 mW is its own cells plus eight times 14.40 mW.
-At 0.70 V each rail carries 200 mA, and each slice copy 20.6 mA.
+The smaller outlines shorten the top's wires by 2% (964,009 um against 984,365 um), and the top's own cells draw 0.35 mW less at the ceiling window.
+``make check-level-power`` confirmed that the top's 139.31 mW is its own cells plus eight times 14.39 mW.
+At 0.70 V each rail carries 199 mA, and each slice copy 20.6 mA.
 
 Drop per rail
 -------------
@@ -58,40 +57,40 @@ The levels' drops add, so each level has its share of the 21 mV that the require
 
    * - Level
      - Rail
+     - Drop, 1.5
      - Drop, 1.4
-     - Drop, 1.3
-     - Worst place, 1.4
+     - Worst place, 1.5
      - Limit at the level's power
    * - ``lpm_slice``
      - VDD
+     - 1.51 mV (0.22%)
      - 1.46 mV (0.21%)
-     - 1.78 mV (0.26%)
-     - ``output2071``, an output buffer at (53.1, 137.4) um
+     - ``clkbuf_leaf_24_core_clk``, at (57.6, 8.4) um
      - 3.4 mV (0.48%)
    * - ``lpm_slice``
      - VSS
+     - 1.68 mV (0.24%)
      - 1.55 mV (0.22%)
-     - 1.57 mV (0.22%)
-     - ``clkbuf_5_5__f_core_clk``, at (31.9, 14.0) um
+     - the same buffer
      - 3.4 mV (0.48%)
    * - ``lpm_engine``
      - VDD
+     - 4.74 mV (0.68%)
      - 5.97 mV (0.85%)
-     - 6.25 mV (0.89%)
-     - ``clkbuf_0__11940_``, the root buffer under the crossbar's launch-register gate of port 1, in the centre channel between the north slices, (211.0, 232.5) um
+     - ``clkbuf_0__11942_``, a root buffer under a gate of the crossbar, in the centre channel between the north slices, (199.3, 227.1) um
      - 13.4 mV (1.92%)
    * - ``lpm_engine``
      - VSS
+     - 4.87 mV (0.70%)
      - 5.22 mV (0.75%)
-     - 6.27 mV (0.90%)
      - the same buffer
      - 13.4 mV (1.92%)
 
-The top draws 35.9 mW less than in release 1.3 (20%), and its drop fell by 0.3 mV on VDD and 1.1 mV on VSS.
-In release 1.3 the worst places were a leaf buffer and a repair buffer of the hub; now both rails are worst at one BUFx12f under a gate that the ceiling window holds open in every cycle.
+The slice's drop rose by 0.05 and 0.13 mV, since its core lost 1.9% of its area and its grid the straps on it, at the clock leaf buffer next to node bank 0.
+The top's drop fell by 1.2 mV on VDD and 0.35 mV on VSS: the bump lattice now starts 19.5 um from the west edge, so a bump row stands nearer the centre channel's mouths, and the worst place is again the root buffer in the centre channel between the north slices.
 
-The map below is ``make picture-ir`` (scripts/ir_map.py) on the VDD pin voltages of the release 1.4 run's base top.
-Each 2 um tile takes the worst drop of the pins in it, on a scale from 0 to 6 mV along the bottom bar, with each tick labelled in mV.
+The map below is ``make picture-ir`` (scripts/ir_map.py) on the VDD pin voltages of the release 1.5 record run's base top.
+Each 2 um tile takes the worst drop of the pins in it, on a scale from 0 to 5 mV along the bottom bar, with each tick labelled in mV.
 The black squares are the VDD bumps, and the white outlines are the slice copies.
 Sign-off gives each copy a single node near its centre, so their insides are grey, and the slice's own drop is in the slice's run.
 
@@ -115,32 +114,33 @@ The table gives the worst spot of every copy and rail in mV, against 21 mV.
      - VDD: 1.25 x (slice + top)
      - VSS: 1.25 x (slice + top)
    * - ``u_slice0``
-     - 1.41 + 2.90 = 5.39
-     - 1.55 + 3.06 = 5.76
+     - 1.41 + 2.89 = 5.37
+     - 1.41 + 3.20 = 5.76
    * - ``u_slice1``
-     - 1.41 + 5.53 = 8.69
-     - 1.55 + 5.04 = 8.24
+     - 1.41 + 4.56 = 7.46
+     - 1.41 + 4.70 = 7.64
    * - ``u_slice2``
-     - 1.41 + 5.97 = 9.23
-     - 1.55 + 5.22 = 8.46
+     - 1.41 + 4.74 = 7.68
+     - 1.41 + 4.87 = 7.85
    * - ``u_slice3``
-     - 1.41 + 2.87 = 5.36
-     - 1.55 + 2.75 = 5.37
-   * - ``u_slice4``
-     - 1.41 + 2.77 = 5.23
-     - 1.55 + 2.89 = 5.54
-   * - ``u_slice5``
-     - 1.41 + 2.80 = 5.27
-     - 1.55 + 2.84 = 5.49
-   * - ``u_slice6``
-     - 1.41 + 2.82 = 5.29
-     - 1.55 + 3.42 = 6.21
-   * - ``u_slice7``
+     - 1.41 + 2.70 = 5.14
      - 1.41 + 2.88 = 5.37
-     - 1.55 + 2.80 = 5.43
+   * - ``u_slice4``
+     - 1.41 + 3.32 = 5.91
+     - 1.41 + 3.14 = 5.69
+   * - ``u_slice5``
+     - 1.41 + 3.32 = 5.91
+     - 1.41 + 3.14 = 5.69
+   * - ``u_slice6``
+     - 1.41 + 2.85 = 5.32
+     - 1.41 + 2.90 = 5.39
+   * - ``u_slice7``
+     - 1.41 + 2.71 = 5.14
+     - 1.41 + 2.89 = 5.38
 
-The worst spot is 9.23 mV on VDD, at the node-step decoder of bank 0 in ``u_slice2``, beside the top's worst place; in release 1.3 it was 10.05 mV at the decoders of ``u_slice1`` and ``u_slice2``.
-At the grade the revision's runs of both levels give the check's figures in runs/release-6.rst.
+The worst spot is 7.85 mV on VSS, at the clock buffers of bank 0 in ``u_slice2``, beside the top's worst place; in release 1.4 it was 9.23 mV at ``u_slice2``.
+The check's output is kept with the record runs (runs/area-trials-1.rst).
+At the grade the revision's runs of both levels give the check's figures in the same record.
 
 Node banks at full rate (estimate)
 ----------------------------------
@@ -149,8 +149,8 @@ The virus reads each node bank of ``u_slice0`` at 0.667 reads a cycle, because t
 The requirements' power virus keeps the banks at near full rate, so we estimate each level at one read a bank and cycle from the virus run, without a run of its own:
 
 - The SRAMs already carry the specification's fixed power whatever the read rate, so the slice's 7.53 mW of SRAM power stays.
-- The rest of the slice, 6.87 mW, is scaled by the bank rate, 1 / 0.667 = 1.50, to 10.30 mW. This scales the clock network and the leakage too, which do not grow with the read rate, so it overstates the slice.
-- The slice then draws 17.83 mW, 1.24 times its virus power, and the top 24.53 + 8 x 17.83 = 167.2 mW.
+- The rest of the slice, 6.86 mW, is scaled by the bank rate, 1 / 0.667 = 1.50, to 10.29 mW. This scales the clock network and the leakage too, which do not grow with the read rate, so it overstates the slice.
+- The slice then draws 17.82 mW, 1.24 times its virus power, and the top 24.18 + 8 x 17.82 = 166.7 mW.
 - The static drop is linear in the currents. The slice's SRAM currents stay and its other currents grow by 1.50, so its drop grows by at most 1.50. The top's own currents stay and the copies' currents grow by 1.24, so the top's drop grows by at most 1.24.
 - A hot spot is 1.25 times the slice's part times 1.50 plus the top's part times 1.24.
 
@@ -162,24 +162,24 @@ The requirements' power virus keeps the banks at near full rate, so we estimate 
      - Node banks at full rate
      - Limit
    * - slice power
-     - 14.40 mW
-     - 17.83 mW
+     - 14.39 mW
+     - 17.82 mW
      - none
    * - top power with the eight copies
-     - 139.71 mW
-     - 167.2 mW
+     - 139.31 mW
+     - 166.7 mW
      - none
    * - slice drop, VDD and VSS
-     - 1.46 and 1.55 mV
-     - 2.19 and 2.33 mV
+     - 1.51 and 1.68 mV
+     - 2.27 and 2.52 mV
      - 3.4 mV
    * - top drop, VDD and VSS
-     - 5.97 and 5.22 mV
-     - 7.40 and 6.47 mV
+     - 4.74 and 4.87 mV
+     - 5.88 and 6.04 mV
      - 13.4 mV
    * - worst hot spot at 1.25 times the power
-     - 9.23 mV (``u_slice2``, VDD)
-     - 11.89 mV (``u_slice2``, VDD); 10.99 mV on VSS at ``u_slice2``
+     - 7.85 mV (``u_slice2``, VSS)
+     - 10.19 mV (``u_slice2``, VSS); 9.99 mV on VDD at ``u_slice2``
      - 21 mV
 
 So with every node bank at full rate each level's drop would stay within its share, and every hot spot within 21 mV, on these bounds.

@@ -313,10 +313,10 @@ The plan below is therefore the 1.125 GHz plan with two changes of constraints, 
   Their bounds of one period (``core_rst_n``, ``cfg_rst_n``) and of the TAP's budget (``trst_n``) stand as before at each period.
 - SLVT budget by unit.
   Each level stays within 25%, and within it no unit is planned above 25% of its own cells.
-  Release 1.4's final netlists (``make check-slvt`` and ``scripts/cells_by_unit.py`` on the layout of commit 9048a74) hold 4.2% SLVT in the slice (814 of 19,460 cells) and 4.3% in the top (1,650 of 38,023); release 1.3's check gave 3.8% and 1.4%.
-  By unit, in the slice: the contexts 3.0%, the node banks with their arbiters and node steps 3.2%, the result unit 2.1%, the descriptor unit 1.8%, the intake 0.0%, the table port 0.3%, and cells shared between units 22.6%.
-  In the top: the crossbar 1.4%, the redirect path 2.5%, the packet bus 7.7%, the response merge 4.6%, the table fan-outs 0.3%, the drain 6.3% of its 95 cells, cells shared between units 5.5%, and the top's own glue 38.9% of its 1,287 cells.
-  The glue is the one unit above the plan's 25%: it holds the port and pin buffers, and at the placement density of 0.42 that release 1.4 took for the hub's routing (runs/gating-layout-1.rst) their wires are longer, so repair drives more of them with SLVT buffers (500 SLVT cells against 192 in release 1.3); the packet bus, whose stages cross the band, went from 87 to 532 for the same reason.
+  Release 1.5's final netlists (``make check-slvt`` and ``scripts/cells_by_unit.py`` on the record build, runs/area-trials-1.rst) hold 1.9% SLVT in the slice (374 of 19,444 cells) and 3.6% in the top (1,360 of 37,262); release 1.4's gave 4.2% and 4.3%.
+  By unit, in the slice: the contexts 1.2%, the node banks with their arbiters and node steps 1.9%, the result unit 1.2%, the descriptor unit 0.8%, the intake 0.0%, the table port 0.1%, and cells shared between units 9.1%.
+  In the top: the crossbar 0.6%, the redirect path 1.3%, the packet bus 8.2%, the response merge 5.3%, the table fan-outs 0.3%, the drain 22.6% of its 93 cells, cells shared between units 4.4%, and the top's own glue 28.4% of its 1,303 cells (release 1.4: 38.9% of 1,287).
+  The glue is the one unit above the plan's 25%: it holds the port and pin buffers, whose wires across the band are long at the placement density of 0.42, so repair drives some of them with SLVT buffers (370 SLVT cells, against 500 in release 1.4 and 192 in release 1.3).
   The level stays far within its limit, so this is a stated cost and no change of plan.
 - Clock trees.
   No useful skew is planned: the trees are built and balanced as at 1.125 GHz.
@@ -919,7 +919,7 @@ The estimate priced one gate for every 96 flip-flops of a group (116 in the top)
 Measured saving
 ^^^^^^^^^^^^^^^
 
-The same analysis on release 1.4's final netlists and parasitics (``make power-workload-slice`` and ``power-workload-engine``, runs/gating-power-1.rst):
+The same analysis on release 1.4's final netlists and parasitics (``make power-workload-slice`` and ``power-workload-engine``, runs/gating-power-1.rst), and on release 1.5's record build:
 
 .. list-table::
    :header-rows: 1
@@ -927,27 +927,32 @@ The same analysis on release 1.4's final netlists and parasitics (``make power-w
    * - Level and part
      - Release 1.3 own cells
      - Release 1.4 own cells
-     - Change
+     - Release 1.5 own cells
+     - Change from 1.3 in 1.5
      - Target
    * - top, 1.125 GHz
      - 34.99 mW
      - 19.58 mW
-     - -44.0%
+     - 19.29 mW
+     - -44.9%
      - 27.99 mW or less (-20%)
    * - top (revision), 1.2 GHz
      - 37.24 mW
      - 20.84 mW
-     - -44.0%
+     - 20.53 mW
+     - -44.9%
      - -
    * - slice, 1.125 GHz
      - 9.07 mW
      - 6.50 mW
-     - -28.3%
+     - 6.49 mW
+     - -28.5%
      - 8.17 mW or less (-10%)
    * - slice, 1.2 GHz
      - 9.67 mW
      - 6.93 mW
-     - -28.3%
+     - 6.92 mW
+     - -28.5%
      - -
 
 The top saved 15.41 mW against the estimate's 11.96 mW.

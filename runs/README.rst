@@ -579,3 +579,149 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 14.40, 15.40, 139.71, 139.71 and 149.24 mW
      - release-6.rst
+   * - release 1.4's final layout measured: routing demand from the final global route's guides, density, hold and SLVT cells by cause, slice area by kind
+     - top, slice
+     - measurement of the finished databases
+     - -
+     - -
+     - -
+     - 15 markers, 1 edge short of tracks
+     - -
+     - busiest band column 1,752 of 2,566 free M4 and M6 tracks (68.3%)
+     - area-measure-1.rst
+   * - first sign-off runs of the slice in its new outline (88.56 x 141.75 um)
+     - slice, both parts
+     - SIGNOFF FAIL: lvs and drc read release 1.4's GDS, which the top's build rewrote during the runs
+     - -
+     - -
+     - -
+     - -
+     - 480,110 wires missing from the GDS
+     - -
+     - area-trials-1.rst
+   * - slice sign-off in its new outline
+     - slice, both parts
+     - SIGNOFF PASS for both
+     - +87.0, +31.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 53.11% without spares, 12,553.4 um2 die
+     - this table
+   * - top on the new slice with release 1.4's channels, strips and band (``make gds-engine``)
+     - top
+     - finish
+     - +47.6 (flow, grade)
+     - 0
+     - +5.5 (flow)
+     - 47 edges over adjusted capacity, none short of tracks after repair
+     - 0
+     - 408.888 x 367.2 um, 150,143 um2
+     - area-trials-1.rst
+   * - t1: outer channels 6.048 um, side strips 4.32 um, placement density 0.42
+     - top
+     - second global route
+     - +9.5
+     - -
+     - +5.4
+     - 54 edges over adjusted capacity, none short
+     - -
+     - 389.016 x 367.2 um, 142,847 um2
+     - area-trials-1.rst
+   * - t2: as t1 at density 0.32
+     - top
+     - second global route
+     - -8.3
+     - -
+     - -1.2
+     - 30, none short
+     - -
+     - as t1
+     - area-trials-1.rst
+   * - t3: as t1 at density 0.37
+     - top
+     - second global route
+     - +43.4
+     - -
+     - +7.4
+     - 1 edge short of tracks
+     - -
+     - as t1
+     - area-trials-1.rst
+   * - t4: as t1 with 30% in the band's 20 um east of the centre channel during global placement
+     - top
+     - second global route
+     - +16.2
+     - -
+     - +4.5
+     - 36, none short
+     - -
+     - as t1
+     - area-trials-1.rst
+   * - t4 with a 2.16 um west strip (``make gds-engine``)
+     - top
+     - route stage
+     - -
+     - -
+     - -
+     - 1 edge short of tracks after repair
+     - -
+     - 386.856 x 367.2 um
+     - area-trials-1.rst
+   * - revision ECO on t4's finished top
+     - revision 1
+     - ECO route with 3 faults; after releasing 17 held nets clean, then finish
+     - -510.8 (flow, grade)
+     - -1,369.0
+     - +8.6
+     - -
+     - 0 after the release
+     - islands 72 um apart
+     - area-trials-1.rst
+   * - t4's base sign-off, stopped by hand once the layout was dropped
+     - top
+     - 25 checks passed, none failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area-trials-1.rst
+   * - t1 through the whole flow (``make gds-engine``)
+     - top
+     - route stage's repair on extracted wires
+     - -0.3 (flow, grade); +16.0 after a second round
+     - 0
+     - +8.6
+     - 54, none short
+     - 0
+     - 142,847 um2
+     - area-trials-1.rst
+   * - revision ECO on t1's finished top, and its frozen check
+     - revision 1
+     - ECO finish; ``--only frozen`` PASS
+     - +14.6 (flow, grade)
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 36 spares, 67 nets
+     - area-trials-1.rst
+
+Scheduling runs by memory
+-------------------------
+
+The build machine has 47 GB of memory and 15 cores.
+A top sign-off run needs about 28 GB in its first 15 minutes and about 12.5 GB after that, and a slice run about 15 GB early on with its default cores and about 7 GB with four.
+Release 1.4's release runs were started by hand beside a top run in its first minutes, took the available memory to 0.2 GB and were stopped by hand.
+From release 1.5 runs are scheduled as follows, and none is stopped by hand.
+
+- Two top runs never share the machine.
+- A slice run takes four cores (``-j 4``) when anything else runs, and starts only after a running top's first 15 minutes.
+- A top run reads the slice's report in ``build/signoff/``, so a slice run beside a top run writes to a folder of its own (``--out``).
+- Runs with ``--record`` write ``runs/signoff.csv`` as they end, so two of them start at least five minutes apart.
+- The record runs: the base top, the slice's two runs into their own folders beside it (five minutes apart, after its first 15 minutes), then the revision at 1.125 GHz and at the grade, each alone.
+- ``make signoff`` from a fresh clone runs alone. It runs the slice's two sign-offs beside the top's build, which needs about 5 GB, and then the three tops one at a time.
+- ``make release-runs`` runs after it, alone: the slice's two release runs together with four cores each, then the three tops one at a time.

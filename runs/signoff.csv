@@ -29,19 +29,19 @@ lpm_engine,bench_virus_window_end_ns,45366.6
 lpm_engine,bench_virus_window_start_ns,43591.5
 lpm_engine,bench_workload_window_end_ns,47508.4
 lpm_engine,bench_workload_window_start_ns,45733.3
-lpm_engine,cell_area_um2,5986.69
-lpm_engine,core_area_um2,150841
-lpm_engine,die_area_um2,152526
+lpm_engine,cell_area_um2,5957.68
+lpm_engine,core_area_um2,141218
+lpm_engine,die_area_um2,142847
 lpm_engine,excepted_endpoints,1492
 lpm_engine,exceptions,15
-lpm_engine,hold_slack_ns,0.005069
+lpm_engine,hold_slack_ns,0.007727
 lpm_engine,max_delays_ns,9.8888
 lpm_engine,period_ns,0.8888
-lpm_engine,power_mw,139.705
-lpm_engine,setup_slack_ns,0.098576
+lpm_engine,power_mw,139.31
+lpm_engine,setup_slack_ns,0.081673
 lpm_engine,synth_cells,21990
 lpm_engine,timed_endpoints,45842
-lpm_engine,wire_length_um,984365
+lpm_engine,wire_length_um,964009
 lpm_engine-eco,bench_ceiling_lookups_per_kcycle,2000
 lpm_engine-eco,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_engine-eco,bench_ceiling_port0_calls_per_cycle,1
@@ -72,19 +72,19 @@ lpm_engine-eco,bench_virus_window_end_ns,45366.6
 lpm_engine-eco,bench_virus_window_start_ns,43591.5
 lpm_engine-eco,bench_workload_window_end_ns,47508.4
 lpm_engine-eco,bench_workload_window_start_ns,45733.3
-lpm_engine-eco,cell_area_um2,5986.69
-lpm_engine-eco,core_area_um2,150841
-lpm_engine-eco,die_area_um2,152526
+lpm_engine-eco,cell_area_um2,5957.68
+lpm_engine-eco,core_area_um2,141218
+lpm_engine-eco,die_area_um2,142847
 lpm_engine-eco,excepted_endpoints,1520
 lpm_engine-eco,exceptions,15
-lpm_engine-eco,hold_slack_ns,0.00489
+lpm_engine-eco,hold_slack_ns,0.007727
 lpm_engine-eco,max_delays_ns,9.8888
 lpm_engine-eco,period_ns,0.8888
-lpm_engine-eco,power_mw,139.706
-lpm_engine-eco,setup_slack_ns,0.099663
+lpm_engine-eco,power_mw,139.311
+lpm_engine-eco,setup_slack_ns,0.081969
 lpm_engine-eco,synth_cells,22047
 lpm_engine-eco,timed_endpoints,45842
-lpm_engine-eco,wire_length_um,985009
+lpm_engine-eco,wire_length_um,964672
 lpm_engine-eco-1200mhz,bench_ceiling_lookups_per_kcycle,2000
 lpm_engine-eco-1200mhz,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_engine-eco-1200mhz,bench_ceiling_port0_calls_per_cycle,1
@@ -115,19 +115,19 @@ lpm_engine-eco-1200mhz,bench_virus_window_end_ns,45226.6
 lpm_engine-eco-1200mhz,bench_virus_window_start_ns,43559.4
 lpm_engine-eco-1200mhz,bench_workload_window_end_ns,47238.2
 lpm_engine-eco-1200mhz,bench_workload_window_start_ns,45571
-lpm_engine-eco-1200mhz,cell_area_um2,5986.69
-lpm_engine-eco-1200mhz,core_area_um2,150841
-lpm_engine-eco-1200mhz,die_area_um2,152526
+lpm_engine-eco-1200mhz,cell_area_um2,5957.68
+lpm_engine-eco-1200mhz,core_area_um2,141218
+lpm_engine-eco-1200mhz,die_area_um2,142847
 lpm_engine-eco-1200mhz,excepted_endpoints,1520
 lpm_engine-eco-1200mhz,exceptions,15
-lpm_engine-eco-1200mhz,hold_slack_ns,0.00489
+lpm_engine-eco-1200mhz,hold_slack_ns,0.007727
 lpm_engine-eco-1200mhz,max_delays_ns,9.8333
 lpm_engine-eco-1200mhz,period_ns,0.8333
-lpm_engine-eco-1200mhz,power_mw,149.243
-lpm_engine-eco-1200mhz,setup_slack_ns,0.044163
+lpm_engine-eco-1200mhz,power_mw,148.789
+lpm_engine-eco-1200mhz,setup_slack_ns,0.026469
 lpm_engine-eco-1200mhz,synth_cells,22047
 lpm_engine-eco-1200mhz,timed_endpoints,45842
-lpm_engine-eco-1200mhz,wire_length_um,985009
+lpm_engine-eco-1200mhz,wire_length_um,964672
 lpm_slice,bench_ceiling_lookups_per_kcycle,2000
 lpm_slice,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_slice,bench_ceiling_port0_calls_per_cycle,1
@@ -158,18 +158,18 @@ lpm_slice,bench_virus_window_end_ns,45366.6
 lpm_slice,bench_virus_window_start_ns,43591.5
 lpm_slice,bench_workload_window_end_ns,47508.4
 lpm_slice,bench_workload_window_start_ns,45733.3
-lpm_slice,cell_area_um2,3222.66
-lpm_slice,core_area_um2,12299
-lpm_slice,die_area_um2,12796.6
+lpm_slice,cell_area_um2,3227.28
+lpm_slice,core_area_um2,12060.6
+lpm_slice,die_area_um2,12553.4
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,1
-lpm_slice,hold_slack_ns,0.008205
+lpm_slice,hold_slack_ns,0.008141
 lpm_slice,period_ns,0.8888
-lpm_slice,power_mw,14.397
-lpm_slice,setup_slack_ns,0.084025
+lpm_slice,power_mw,14.3907
+lpm_slice,setup_slack_ns,0.086962
 lpm_slice,synth_cells,16531
 lpm_slice,timed_endpoints,20580
-lpm_slice,wire_length_um,201695
+lpm_slice,wire_length_um,201941
 lpm_slice-1200mhz,bench_ceiling_lookups_per_kcycle,2000
 lpm_slice-1200mhz,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_slice-1200mhz,bench_ceiling_port0_calls_per_cycle,1
@@ -200,15 +200,15 @@ lpm_slice-1200mhz,bench_virus_window_end_ns,45226.6
 lpm_slice-1200mhz,bench_virus_window_start_ns,43559.4
 lpm_slice-1200mhz,bench_workload_window_end_ns,47238.2
 lpm_slice-1200mhz,bench_workload_window_start_ns,45571
-lpm_slice-1200mhz,cell_area_um2,3222.66
-lpm_slice-1200mhz,core_area_um2,12299
-lpm_slice-1200mhz,die_area_um2,12796.6
+lpm_slice-1200mhz,cell_area_um2,3227.28
+lpm_slice-1200mhz,core_area_um2,12060.6
+lpm_slice-1200mhz,die_area_um2,12553.4
 lpm_slice-1200mhz,excepted_endpoints,0
 lpm_slice-1200mhz,exceptions,1
-lpm_slice-1200mhz,hold_slack_ns,0.008205
+lpm_slice-1200mhz,hold_slack_ns,0.008141
 lpm_slice-1200mhz,period_ns,0.8333
-lpm_slice-1200mhz,power_mw,15.4035
-lpm_slice-1200mhz,setup_slack_ns,0.028525
+lpm_slice-1200mhz,power_mw,15.3958
+lpm_slice-1200mhz,setup_slack_ns,0.031462
 lpm_slice-1200mhz,synth_cells,16531
 lpm_slice-1200mhz,timed_endpoints,20580
-lpm_slice-1200mhz,wire_length_um,201695
+lpm_slice-1200mhz,wire_length_um,201941
