@@ -404,6 +404,7 @@ The band stays at 75.06 um.
 The 5% area target alone would need a band of about 62 um at release 1.4's widths, where the same demand would take 82% of the free tracks, more than the router plans with.
 Release 1.4's busiest column ran at 68.3%, one track over at the hub, and on the new slice the same band routed with no edge short of tracks after repair.
 So the band is kept at the height that its measured demand has closed at, and the area comes from the outer channels and the strips.
+On release 1.5's layout the busiest column, 2.8 um east of the centre channel, uses 1,888 of 2,576 free tracks (73.3%), since the narrower outer channels draw the same nets closer together, and the global route still leaves no edge short of tracks after repair (runs/area-trials-1.rst).
 The hub's demand was not lowered: its redirects (589 tracks at the busiest column), packet bus (400), requests (306) and table data (280) cross it as the RTL connects them.
 Placement density stays at 0.42 over the band. Lower densities and a cap on the hub were tried at global route and each cost setup, an edge short of tracks or the revision's timing (runs/area-trials-1.rst).
 

@@ -148,6 +148,18 @@ The route stage's repair on extracted wires read, at the grade:
    setup_ps       16.0
    hold_func_ps   8.6
 
+``make demand-engine DEMAND_ARGS="--hub 185 175 215 225 --bin 20"`` reads the final global route's guides, with the hub box moved with the centre channel.
+The busiest band column is 2.8 um east of the centre channel and uses 1,888 of its 2,576 free M4 and M6 tracks (73.3%, release 1.4: 1,752 of 2,566, 68.3%):
+
+::
+
+   BUSIEST M4 x 204.91 DEMAND 1221 CUT 1044 FREE 1568 H50 117.2 H55 106.5 H60 97.6 H65 90.1
+   BUSIEST M6 x 206.06 DEMAND 721 CUT 639 FREE 1008 H50 107.6 H55 97.8 H60 89.7 H65 82.8
+   BUSIEST M4+M6 x 203.21 DEMAND 1888 CUT 1670 FREE 2576 H50 110.3 H55 100.3 H60 91.9 H65 84.8
+
+The redirects take 641 of those tracks (589), the packet bus 397 (400), the requests 377 (306) and the table data 307 (280): the same nets, drawn closer together by the narrower outer channels.
+The router closed this column with no edge short of tracks, so the band at 75.06 um runs at 73.3% of its free tracks, the highest use that any top of this project has routed.
+
 The revision ECO on it used 36 spares and changed 67 nets (release 1.4: 33 and 62), routed clean in one call with every changed net within M5, and read +14.6 ps of setup and +8.6 ps of hold at the grade.
 ``signoff run signoff/lpm_engine-eco.toml --only frozen,lock`` passed the frozen check (17 of 17 items) before the outline was committed.
 
