@@ -709,6 +709,26 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 36 spares, 67 nets
      - area-trials-1.rst
+   * - record runs of release 1.5's build (39c2ad2), whole runs with ``--record``
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five
+     - +87.0, +31.5; +81.7, +82.0, +26.5
+     - 0
+     - +8.1, +8.1; +7.7, +7.7, +7.7
+     - 54 edges over adjusted capacity, none short of tracks
+     - 0
+     - 14.39, 15.40; 139.31, 139.31, 148.79 mW
+     - area-trials-1.rst
+   * - release 1.5: ``make signoff`` from a fresh clone of a2e8bbb into an empty build folder, one run without a stop
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five; every project check passes; views built
+     - +87.0, +31.5; +81.7, +82.0, +26.5; +81.4 flat
+     - 0
+     - +8.1; +7.7; +8.3 flat
+     - the same layout
+     - 0
+     - layouts equal to the record's byte for byte
+     - release-7.rst
 
 Scheduling runs by memory
 -------------------------
