@@ -322,10 +322,12 @@ The plan below is therefore the 1.125 GHz plan with two changes of constraints, 
   No useful skew is planned: the trees are built and balanced as at 1.125 GHz.
   At release 1.3's layout ``core_clk`` had 49.6 ps of skew over the engine and 409.4 ps of insertion at slow, against 100 ps and 595 ps.
   With the clock gates of release 1.4 (``make check-clock-engine`` on the final databases of the layout of commit 9048a74) it has 38.6 ps of skew and 444.8 ps of insertion, the latest pin a context flop of ``u_slice2``: every flop is balanced to the gated branches, which carry the gate's stage, so insertion rises by 35 ps, a stated cost within the 595 ps.
+  On release 1.5's outlines (runs/release-7.rst) it has 32.5 ps of skew and 438.3 ps of insertion.
 - Hold margins for flat timing.
   The slice keeps its hold reserve of 7 ps at its own extraction, and the top repairs hold against the slices' fast views, each written in a session of its own.
   In release 1.3 sign-off read the slice's hold at +8.5 ps and flat timing +8.2 ps inside a slice copy.
   In release 1.4's build (the same layout) sign-off reads +8.2 ps and flat timing (``make check-flat-timing``) +8.7 ps at FF; the slice's 0.3 ps fall is a stated cost: hold repair works to the 7 ps reserve, and what sign-off reads above it is not repaired for.
+  In release 1.5's build sign-off reads +8.1 ps in the slice and +7.7 ps at the top, and flat timing +8.3 ps at FF (runs/release-7.rst).
 
 Floorplan
 ---------
