@@ -480,3 +480,13 @@ Rows DR-34 to DR-39 come from one reading of the plan of release 1.5 (smaller ou
      - minor
      - ``scripts/hold_causes.py`` counts cells and pairs by stated rules, and both releases are counted by it.
      - runs/area-measure-1.rst and runs/area-trials-1.rst.
+   * - R8-7
+     - Release 1.4's release runs were scheduled by hand: two slice runs started beside a top run in its first minutes took the available memory to 0.2 GB and were stopped by hand.
+     - serious
+     - The release procedure is planned by memory and written in runs/README.rst, section Scheduling runs by memory; ``make release-runs`` runs the slice's two configurations together with four cores each and then the three tops one at a time.
+     - ``make release-runs`` on release 1.5's build: five SIGNOFF PASS in 92 minutes, no run stopped (runs/release-7.rst).
+   * - R8-8
+     - The first version of release 1.5's release record named a2e8bbb as the cloned commit, where the clone's history shows 39c2ad2; a2e8bbb changes documents only.
+     - minor
+     - The record, the README and the table of runs name 39c2ad2, and the record says what was corrected.
+     - ``git log`` in the release clone (runs/release-7.rst, section Corrections).

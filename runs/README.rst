@@ -717,9 +717,9 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - +8.1, +8.1; +7.7, +7.7, +7.7
      - 54 edges over adjusted capacity, none short of tracks
      - 0
-     - 14.39, 15.40; 139.31, 139.31, 148.79 mW
+     - 12,553.4 and 142,846.7 um2 (power 14.39, 15.40; 139.31, 139.31, 148.79 mW)
      - area-trials-1.rst
-   * - release 1.5: ``make signoff`` from a fresh clone of a2e8bbb into an empty build folder, one run without a stop
+   * - release 1.5: ``make signoff`` from a fresh clone of 39c2ad2 into an empty build folder, one run without a stop
      - slice, top, revision 1, both parts
      - SIGNOFF PASS for all five; every project check passes; views built
      - +87.0, +31.5; +81.7, +82.0, +26.5; +81.4 flat
@@ -728,6 +728,16 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - the same layout
      - 0
      - layouts equal to the record's byte for byte
+     - release-7.rst
+   * - release 1.5: ``make release-runs`` on the clone's build, the slice's two runs together with four cores each, then the three tops one at a time
+     - slice, top, revision 1, both parts
+     - SIGNOFF PASS for all five with ``--release``; no run stopped
+     - +87.0, +31.5; +81.7, +82.0, +26.5
+     - 0
+     - +8.1, +8.1; +7.7, +7.7, +7.7
+     - the same layout
+     - 0
+     - 12,553.4 and 142,846.7 um2 (power 14.39, 15.40; 139.31, 139.31, 148.79 mW)
      - release-7.rst
 
 Scheduling runs by memory
