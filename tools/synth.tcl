@@ -54,7 +54,11 @@ if {[llength $gates]} {
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/$block.sdc
+set sdc_file constraints/$block.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $build/synth_stages
 report_results > $build/reports/synth_results.txt
