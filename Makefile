@@ -47,6 +47,20 @@ SRAM_LIBS = $(SRAMS:%=$(LIB_DIR)/%.lib)
 SLOW_LIBS = $(call corner_libs,SS) $(SRAM_LIBS)
 LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(VT_SUFFIXES:%=$(KIT_LEF)/asap7sc7p5t_28_%_1x_220121a.lef) $(SRAMS:%=$(KIT_LEF)/%.lef)
 
+# BLOCKS OF EACH PART
+# A block's SRAMs, constraints, flow period and slice views. The base's
+# blocks take the names above; the half-depth part (part_n512.mk) sets its own.
+block_srams = $(or $(SRAMS_$(1)),$(SRAMS))
+block_slow_libs = $(call corner_libs,SS) $(patsubst %,$(LIB_DIR)/%.lib,$(call block_srams,$(1)))
+block_lefs = $(KIT_LEF)/asap7_tech_1x_201209.lef $(VT_SUFFIXES:%=$(KIT_LEF)/asap7sc7p5t_28_%_1x_220121a.lef) \
+  $(patsubst %,$(KIT_LEF)/%.lef,$(call block_srams,$(1)))
+block_sram_libs = $(patsubst %,$(LIB_DIR)/%.lib,$(call block_srams,$(1)))
+block_sdc = constraints/$(or $(SDC_BLOCK_$(1)),$(1)).sdc
+block_config = $(or $(CONFIG_$(1)),$(1))
+part_periods = $(or $(PART_PERIODS_$(1)),$(PART_PERIODS_PS))
+block_period = $(or $(PERIOD_$(1)),$(CORE_PERIOD_PS))
+block_period_setting = core_period=$(call block_period,$(1))
+
 # RTL
 SLICE_RTL ?= rtl/lpm_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 ENGINE_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
@@ -99,20 +113,21 @@ $(LIB_DIR)/%.lib: $(LIB_DIR)/stamps/%.sum
 # SYNTHESIS RULES
 # $(1) block, $(2) build folder, $(3) RTL, $(4) black boxes, $(5) resets
 define synth_rules
-$(2)/stamps/synth.sum: FORCE $(SRAM_LIBS)
-	@$$(stamp) $$@ --setting "$$(PERIOD_SETTING) $$(call synth_command,$(2)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(5) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
-	  $(3) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS)
+$(2)/stamps/synth.sum: FORCE $$(call block_slow_libs,$(1))
+	@$$(stamp) $$@ --setting "$$(call block_period_setting,$(1)) $$(call synth_command,$(2)) $$(SYNTH_EFFORT) $$(SYNTH_NEEDED_ARMS) $(4) $(5) $$(FLAVOURS) $$(TOOL_VERSIONS)" \
+	  $(3) $$(call block_sdc,$(1)) tools/synth.tcl $$(call block_slow_libs,$(1))
 
 $(2)/1_synth.v: $(2)/stamps/synth.sum
 	@mkdir -p $(2)/logs $(2)/reports
 	@rm -rf $$@ $(2)/synth_stages $(2)/reports/synth_record.json
 	@echo "synthesis of $(1), log in $(2)/logs/synth.log"
 	@BLOCK=$(1) BUILD=$(2) THREADS_SYN=$(THREADS_SYN) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NEEDED_ARMS=$(SYNTH_NEEDED_ARMS) \
-	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(5)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_LEFS="$$(LEFS)" \
+	  CORE_PERIOD_PS=$$(call block_period,$(1)) SYNTH_SDC=$$(call block_sdc,$(1)) \
+	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(5)" SYNTH_LIBS="$$(call block_slow_libs,$(1))" SYNTH_LEFS="$$(call block_lefs,$(1))" \
 	  VT_SUFFIXES="$$(VT_SUFFIXES)" PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  $$(call synth_command,$(2)) > $(2)/logs/synth.log 2>&1 \
 	  || { tail -20 $(2)/logs/synth.log; exit 1; }
-	@cp constraints/$(1).sdc $(2)/1_synth.sdc
+	@cp $$(call block_sdc,$(1)) $(2)/1_synth.sdc
 	@python3 scripts/count_cells.py $$@ --top $(1) | tee $(2)/reports/synth_count.txt
 endef
 
@@ -127,19 +142,19 @@ $(foreach stage,$(or $(STAGES_$(1)),$(STAGES)),$(eval $(call stage_rules,$(1),$(
 
 equiv-$(2): $(BUILD_ROOT)/$(1)/4_place.v
 	@echo "equivalence of $(1), log in $(BUILD_ROOT)/$(1)/logs/equiv.log"
-	@EQ_LIBS="$$(SLOW_LIBS)" EQ_FILES="$(3)" EQ_BLACKBOXES="$(4)" EQ_CLOCKS="$(5)" \
+	@EQ_LIBS="$$(call block_slow_libs,$(1))" EQ_FILES="$(3)" EQ_BLACKBOXES="$(4)" EQ_CLOCKS="$(5)" \
 	  EQ_THREADS=$$(EQUIV_THREADS) EQ_WALL=$$(EQUIV_WALL) \
 	  $$(EQUIV) $(1) $$< $(BUILD_ROOT)/$(1)/synth_stages $(BUILD_ROOT)/$(1)/equiv \
 	  > $(BUILD_ROOT)/$(1)/logs/equiv.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/equiv.log; exit 1; }
 	@tail -1 $(BUILD_ROOT)/$(1)/logs/equiv.log
 
 $(BUILD_ROOT)/$(1)/4_place.v: $(BUILD_ROOT)/$(1)/4_place.odb
-	@STAGE=4_place BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/write_netlist.tcl > $(BUILD_ROOT)/$(1)/logs/write_netlist.log 2>&1 \
+	@STAGE=4_place BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) CORE_PERIOD_PS=$$(call block_period,$(1)) $$(PNR) scripts/write_netlist.tcl > $(BUILD_ROOT)/$(1)/logs/write_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD_ROOT)/$(1)/logs/write_netlist.log; exit 1; }
 
 # The placed design is checked with the constraints of each part's period.
 check-placed-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
-	@status=0; for period in $$(PART_PERIODS_PS); do \
+	@status=0; for period in $$(call part_periods,$(1)); do \
 	  log=$(BUILD_ROOT)/$(1)/logs/check_placed_$$$$period.log; \
 	  echo "placed checks of $(1) at $$$$period ps, log in $$$$log"; \
 	  CORE_PERIOD_PS=$$$$period BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_placed.tcl > $$$$log 2>&1 \
@@ -147,15 +162,15 @@ check-placed-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
 	  grep -h "^CHECK" $$$$log; \
 	done; exit $$$$status
 
-bench-$(2): $(SRAM_LIBS)
-	signoff run $(SIGNOFF_DIR)/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/$(1).bench
+bench-$(2): $$(call block_sram_libs,$(1))
+	signoff run $(SIGNOFF_DIR)/$$(call block_config,$(1)).toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/$$(call block_config,$(1)).bench
 
 # The grade's configuration runs the same bench at its own period.
 bench-$(2)-1200mhz: $(SRAM_LIBS)
 	signoff run $(SIGNOFF_DIR)/$(1)-1200mhz.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/$(1)-1200mhz.bench
 
 check-floorplan-$(2): $(BUILD_ROOT)/$(1)/4_place.odb
-	BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/logs/check_floorplan.log 2>&1 \
+	BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) CORE_PERIOD_PS=$$(call block_period,$(1)) $$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/logs/check_floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$(1)/logs/check_floorplan.log; exit 1; }
 	@tail -5 $(BUILD_ROOT)/$(1)/logs/check_floorplan.log
 
@@ -165,17 +180,18 @@ endef
 
 # $(1) block, $(2) short name, $(3) stage
 define stage_rules
-$(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
-	@$$(stamp) $$@ --setting "$$(PERIOD_SETTING) $$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
-	  $(FLOW_DIR)/$(1)/$(3).tcl flow/setup.tcl $$(wildcard flow/scan.tcl flow/spares.tcl) constraints/$(1).sdc $$(SRAM_LIBS) \
-	  $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $(if $(filter lpm_engine,$(1)),$$(SLICE_VIEWS))
+$(BUILD_ROOT)/$(1)/stamps/$(3).sum: FORCE $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $$(SLICE_VIEWS_$(1))
+	@$$(stamp) $$@ --setting "$$(call block_period_setting,$(1)) $$(PNR) $$(TOOL_VERSIONS) $$(SIGNOFF_MODE)" \
+	  $(FLOW_DIR)/$(1)/$(3).tcl $(if $(LEVEL_BLOCK_$(1)),$(FLOW_DIR)/$(LEVEL_BLOCK_$(1))/$(3).tcl) flow/setup.tcl $$(wildcard flow/scan.tcl flow/spares.tcl) \
+	  $$(call block_sdc,$(1)) $$(call block_sram_libs,$(1)) \
+	  $(BUILD_ROOT)/$(1)/$(call stage_input,$(1),$(3)) $$(SLICE_VIEWS_$(1))
 
 $(BUILD_ROOT)/$(1)/$(output_$(3)): $(BUILD_ROOT)/$(1)/stamps/$(3).sum
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
 	@rm -f $$@
 	@echo "$(3) of $(1), log in $(BUILD_ROOT)/$(1)/logs/$(3).log"
-	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS_PNR=$(THREADS_PNR) SLICE_VIEW_DIR=$$(SLICE_VIEW_DIR) \
-	  $$(PNR) $(FLOW_DIR)/$(1)/$(3).tcl > $(BUILD_ROOT)/$(1)/logs/$(3).log 2>&1 \
+	@BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS_PNR=$(THREADS_PNR) SLICE_VIEW_DIR=$$(call slice_view_dir,$(1)) \
+	  CORE_PERIOD_PS=$$(call block_period,$(1)) $$(PNR) $(FLOW_DIR)/$(1)/$(3).tcl > $(BUILD_ROOT)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$(1)/logs/$(3).log; exit 1; }
 	@test -s $$@ || { echo "$(3) of $(1) wrote no $$@"; exit 1; }
 
@@ -187,6 +203,8 @@ endef
 # before the block rules.
 SLICE_VIEW_DIR ?= $(BUILD_ROOT)/lpm_slice/views
 SLICE_VIEWS = $(SLICE_VIEW_DIR)/lpm_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEW_DIR)/lpm_slice_$(corner).lib)
+SLICE_VIEWS_lpm_engine = $(SLICE_VIEWS)
+slice_view_dir = $(or $(SLICE_VIEW_DIR_$(1)),$(SLICE_VIEW_DIR))
 
 $(eval $(call block_rules,lpm_slice,slice,$(SLICE_RTL),,core_clk,core_rst_n))
 ENGINE_BLACKBOXES = lpm_slice
@@ -206,13 +224,13 @@ PART_CONSTRAINTS = func_1125mhz.sdc func_1200mhz.sdc shift.sdc
 
 # $(1) block, $(2) view folder, $(3) build folder if not the block's own
 define write_views
-	@for session in $(VIEW_SESSIONS) $(PART_PERIODS_PS:%=slow:func:%); do \
-	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; period=$(CORE_PERIOD_PS); only=0; \
+	@for session in $(VIEW_SESSIONS) $(patsubst %,slow:func:%,$(call part_periods,$(1))); do \
+	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; period=$(call block_period,$(1)); only=0; \
 	  case $$rest in *:*) period=$${rest#*:}; only=1;; esac; \
 	  log=$(or $(3),$(BUILD_ROOT)/$(1))/logs/abstract_$${corner}_$${mode}_$$period.log; \
 	  echo "views of $(1) at $$corner in $$mode mode at $$period ps$$( [ $$only = 1 ] && echo ', constraints only'), log in $$log"; \
 	  CORNERS=$$corner SIGNOFF_MODE=$$mode CORE_PERIOD_PS=$$period VIEW_CONSTRAINTS_ONLY=$$only VIEW_DIR=$(2) \
-	    SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) BLOCK=$(1) BUILD=$(or $(3),$(BUILD_ROOT)/$(1)) \
+	    SLICE_VIEW_DIR=$(call slice_view_dir,$(1)) BLOCK=$(1) BUILD=$(or $(3),$(BUILD_ROOT)/$(1)) \
 	    $(PNR) flow/abstract.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
 endef
@@ -845,3 +863,4 @@ check-views-engine:
 .PHONY: check-views-slice check-views-engine
 
 include checks.mk
+include part_n512.mk

@@ -10,7 +10,7 @@ if {[info exists ::env(ABSTRACT_SOURCE)]} { set source_stage $::env(ABSTRACT_SOU
 set routed [expr {$source_stage in {6_route 7_finish}}]
 
 # The slice's views feed the top. The top's own are its hand-off views.
-set view_dir [dict get [list lpm_slice $slice_views lpm_engine $build/views] $block]
+set view_dir [dict get [list slice $slice_views engine $build/views] $level]
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 file mkdir $view_dir
 

@@ -1,9 +1,14 @@
 # BLOCK AND MODE
 set block $::env(BLOCK)
 set build $::env(BUILD)
-if {$block ni {lpm_slice lpm_engine}} {
-  error "BLOCK is '$block': use lpm_slice or lpm_engine"
+if {$block ni {lpm_slice lpm_engine lpm_slice_n512 lpm_engine_n512}} {
+  error "BLOCK is '$block': use lpm_slice, lpm_engine, lpm_slice_n512 or lpm_engine_n512"
 }
+
+# LEVEL AND PART
+# The half-depth part's blocks take their level's rules and its top's constraints.
+set level [dict get {lpm_slice slice lpm_engine engine lpm_slice_n512 slice lpm_engine_n512 engine} $block]
+set slice_block [dict get {lpm_slice lpm_slice lpm_engine lpm_slice lpm_slice_n512 lpm_slice_n512 lpm_engine_n512 lpm_slice_n512} $block]
 file mkdir $build/logs $build/reports
 
 # The SDC picks its mode from this variable, as sign-off sets it.
@@ -11,7 +16,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set ::env(SIGNOFF_MODE) func
 }
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
-set sdc_file constraints/$block.sdc
+set sdc_file constraints/[dict get {lpm_slice lpm_slice lpm_engine lpm_engine lpm_slice_n512 lpm_slice_n512 lpm_engine_n512 lpm_engine} $block].sdc
 
 # The flow's core_clk period in ps comes from make, which counts it among
 # each stage's inputs. The SDC reads it from the environment, and without
@@ -45,7 +50,8 @@ foreach flavour $flavours {
 
 # MACROS
 # The run-time copies carry no power groups, so that sign-off counts the planned SRAM power alone.
-set srams {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
+set node_sram [dict get {lpm_slice fakeram_256x64 lpm_slice_n512 fakeram7_128x64} $slice_block]
+set srams [list $node_sram fakeram7_256x32 fakeram7_64x28]
 set macro_lefs {}
 set macro_libs {}
 foreach sram $srams {
@@ -54,12 +60,12 @@ foreach sram $srams {
 }
 
 # The top reads the hardened slice through its abstract.
-set slice_views build/lpm_slice/views
+set slice_views build/$slice_block/views
 if {[info exists ::env(SLICE_VIEW_DIR)]} {
   set slice_views $::env(SLICE_VIEW_DIR)
 }
-if {$block eq "lpm_engine"} {
-  lappend macro_lefs $slice_views/lpm_slice.lef
+if {$level eq "engine"} {
+  lappend macro_lefs $slice_views/$slice_block.lef
 }
 
 # CORNERS
@@ -71,7 +77,7 @@ if {[info exists ::env(CORNERS)]} {
 set corner_code {slow SS fast FF typical TT}
 
 proc corner_libs {corner} {
-  global flavours kit_lib macro_libs block slice_views corner_code
+  global flavours kit_lib macro_libs level slice_block slice_views corner_code
   set code [dict get $corner_code $corner]
   set libs {}
   foreach flavour $flavours {
@@ -81,8 +87,8 @@ proc corner_libs {corner} {
     lappend libs $kit_lib/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
   }
   lappend libs {*}$macro_libs
-  if {$block eq "lpm_engine"} {
-    lappend libs $slice_views/lpm_slice_$corner.lib
+  if {$level eq "engine"} {
+    lappend libs $slice_views/${slice_block}_$corner.lib
   }
   return $libs
 }
@@ -128,8 +134,8 @@ set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set spare_prefix spare_
 
 # ROUTING LAYERS
-set signal_layers [dict get {lpm_slice M2-M6 lpm_engine M2-M7} $block]
-set clock_layers [dict get {lpm_slice M4-M6 lpm_engine M4-M7} $block]
+set signal_layers [dict get {slice M2-M6 engine M2-M7} $level]
+set clock_layers [dict get {slice M4-M6 engine M4-M7} $level]
 
 proc apply_settings {} {
   global platform dont_use_cells signal_layers clock_layers sdc_file

@@ -1,0 +1,1 @@
+source flow/lpm_engine/finish.tcl

@@ -1,0 +1,1 @@
+source flow/lpm_slice/cts.tcl

@@ -1,0 +1,109 @@
+# The half-depth top's ports, SRAMs, inserted scan and clock crossings,
+# as the base top's. Its power window is the base top's, in
+# signoff/lpm_engine.ceiling.toml.
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# The shift mode keeps the function mode's port budgets, on the slower core_clk.
+[[timing.port]]
+name = ["req0_*", "req1_*", "rsp0_*", "rsp1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["pkt_in_*", "pkt_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { typical = "build/lib/fakeram7_128x64.lib" }
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/lib/fakeram7_256x32.lib" }
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lib = { typical = "build/lib/fakeram7_64x28.lib" }
+model = ["sim/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "core_rst_n is asynchronous at the pin and enters only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1"]
+reason = "cfg_rst_n is asynchronous at the pin and enters only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cross_req", "u_cfg_port.core_ack", "u_cfg_port.core_busy"]
+reason = "register-port request level into core_clk, acknowledge and busy back into cfg_clk, each through lpm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start", "u_mbist_seq.busy", "u_mbist_seq.done"]
+reason = "MBIST start from the TAP into core_clk, done and busy back into tck, each through lpm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
+reason = "access words are loaded only while the port is idle and held until the acknowledge returns, and the core side reads them once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "read data is held from before core_ack rises until the next access, and cfg_rdata loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_seq.fail"]
+to = ["u_tap.dr_shift"]
+reason = "fail flags are cleared at the start of a run and set only before done rises, and the status register masks them with the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP flops at once (interface specification, section Engine resets). The tester holds tms high while trst_n rises, as IEEE 1149.1 asks, so a tck edge at the release leaves the controller in Test-Logic-Reset and every cleared flop at its reset value"
