@@ -731,61 +731,74 @@ check-parts:
 	exit $$status
 .PHONY: check-parts
 
-# The slice's two runs are small and run side by side, each with its log.
-# They read the slice's GDS, which views-slice does not build.
-signoff-slices: gds-slice views-slice
+# The slices' runs are small and run side by side, each with its log: the
+# base slice at both parts and the half-depth slice. They read the slices'
+# GDS, which the views targets do not build.
+SLICE_CONFIGS = lpm_slice lpm_slice-1200mhz lpm_slice-n512
+
+signoff-slices: gds-slice views-slice gds-slice-n512 views-slice-n512
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@status=0; pids=; \
-	for config in lpm_slice lpm_slice-1200mhz; do \
+	for config in $(SLICE_CONFIGS); do \
 	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml, log in $(BUILD_ROOT)/signoff/$$config.log"; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml > $(BUILD_ROOT)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in lpm_slice lpm_slice-1200mhz; do \
+	for config in $(SLICE_CONFIGS); do \
 	  grep -v "^        note" $(BUILD_ROOT)/signoff/$$config.log | grep -E "^(FAIL|ERROR|OPEN) |^        (fail|error) |^SIGNOFF" \
 	    || { echo "no verdict for $$config"; status=1; }; \
 	done; \
 	exit $$status
 .PHONY: signoff-slices
 
+# Both parts from a clean checkout. The three slice runs go beside the two
+# tops' builds, which read only the slices' views; then one top run at a
+# time, since each needs about 28 GB at its start.
 signoff:
-	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD)
+	rm -rf $(BUILD_ROOT)/lpm_slice $(BUILD_ROOT)/lpm_engine $(ECO_BUILD) $(BUILD_ROOT)/lpm_slice_n512 $(BUILD_ROOT)/lpm_engine_n512
 	$(MAKE) gds-slice
 	$(MAKE) views-slice
-	@echo "the slice's sign-off runs beside the top's build, log in $(BUILD_ROOT)/signoff-slices.log"
+	$(MAKE) gds-slice-n512
+	$(MAKE) views-slice-n512
+	@echo "the slices' sign-off runs beside the tops' builds, log in $(BUILD_ROOT)/signoff-slices.log"
 	@$(MAKE) --no-print-directory signoff-slices > $(BUILD_ROOT)/signoff-slices.log 2>&1 & slices=$$!; \
 	status=0; \
 	{ $(MAKE) gds-engine && $(MAKE) check-sources-engine; } || status=1; \
+	{ $(MAKE) gds-engine-n512 && $(MAKE) check-sources-engine-n512; } || status=1; \
 	wait $$slices || status=1; \
 	cat $(BUILD_ROOT)/signoff-slices.log; \
 	exit $$status
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) eco-engine
+	$(MAKE) check-base-release
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco.toml
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco-1200mhz.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-n512.toml
 	$(MAKE) check-parts
 	$(MAKE) -k checks
 	$(MAKE) -k checks-eco
+	$(MAKE) -k checks-n512
 	$(MAKE) views
 
 # RELEASE RUNS
 # The release bars on each configuration of a finished build, scheduled by
 # memory: a top run needs about 28 GB in its first 15 minutes and 12.5 GB
-# after, and a slice run about 7 GB with four cores. So the two slices run
-# together with four cores each, and then the three tops one at a time,
+# after, and a slice run about 7 GB with four cores. So the three slices run
+# together with four cores each, and then the four tops one at a time,
 # each into its own folder.
+TOP_CONFIGS = lpm_engine lpm_engine-eco lpm_engine-eco-1200mhz lpm_engine-n512
 RELEASE_DIR ?= $(BUILD_ROOT)/release
 
 release-runs:
 	@mkdir -p $(RELEASE_DIR)
 	@status=0; pids=; \
-	for config in lpm_slice lpm_slice-1200mhz; do \
+	for config in $(SLICE_CONFIGS); do \
 	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release -j 4, log in $(RELEASE_DIR)/$$config.log"; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release -j 4 --out $(RELEASE_DIR)/$$config \
 	    > $(RELEASE_DIR)/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in lpm_engine lpm_engine-eco lpm_engine-eco-1200mhz; do \
+	for config in $(TOP_CONFIGS); do \
 	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release, log in $(RELEASE_DIR)/$$config.log"; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml --release --out $(RELEASE_DIR)/$$config \
 	    > $(RELEASE_DIR)/$$config.log 2>&1 || status=1; \
@@ -793,6 +806,8 @@ release-runs:
 	grep -h "^SIGNOFF" $(RELEASE_DIR)/*.log; \
 	exit $$status
 .PHONY: release-runs
+
+include part_n512.mk
 
 # HAND-OFF VIEWS
 # Both levels from their final databases: GDS, LEF, Liberty of each corner,
@@ -803,13 +818,15 @@ HANDOFF_DIR ?= $(BUILD_ROOT)/views
 
 # $(1) block, $(2) view folder, $(3) build folder: pairs of source and hand-off name
 handoff_files = $(foreach type,gds v spef odb def,$(3)/7_finish.$(type):$(1).$(type)) \
-  $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(PART_CONSTRAINTS:%=$(1)_%),$(2)/$(name):$(name))
+  $(foreach name,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(patsubst %,$(1)_%,$(or $(4),$(PART_CONSTRAINTS))),$(2)/$(name):$(name))
 HANDOFF_FILES = $(call handoff_files,lpm_slice,$(SLICE_VIEW_DIR),$(BUILD_ROOT)/lpm_slice) \
-  $(call handoff_files,lpm_engine,$(ECO_VIEW_DIR),$(ECO_BUILD))
+  $(call handoff_files,lpm_engine,$(ECO_VIEW_DIR),$(ECO_BUILD)) \
+  $(call handoff_files,lpm_slice_n512,$(N512_SLICE_VIEW_DIR),$(BUILD_ROOT)/lpm_slice_n512,$(N512_CONSTRAINTS)) \
+  $(call handoff_files,lpm_engine_n512,$(N512_ENGINE_VIEW_DIR),$(BUILD_ROOT)/lpm_engine_n512,$(N512_CONSTRAINTS))
 
-# The top is handed off as revision 1, and the base's views stay buildable
-# by views-engine.
-views: gds-slice views-slice eco-engine views-engine-eco
+# The base top is handed off as revision 1, and the base's views stay
+# buildable by views-engine. The half-depth part is handed off beside it.
+views: gds-slice views-slice eco-engine views-engine-eco gds-slice-n512 views-slice-n512 gds-engine-n512 views-engine-n512
 	@for pair in $(HANDOFF_FILES); do \
 	  test -s $${pair%%:*} || { echo "hand-off view missing: $${pair%%:*}"; exit 1; }; \
 	done
@@ -818,7 +835,8 @@ views: gds-slice views-slice eco-engine views-engine-eco
 	@for pair in $(HANDOFF_FILES); do cp $${pair%%:*} $(HANDOFF_DIR)/$${pair#*:}; done
 	@cd $(HANDOFF_DIR) && sha256sum $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) > SHA256SUMS
 	@ls $(HANDOFF_DIR)
-	@$(MAKE) --no-print-directory check-views-slice check-views-engine VIEWS_CHECK_DIR=$(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory check-views-slice check-views-engine check-views-slice-n512 check-views-engine-n512 \
+	  VIEWS_CHECK_DIR=$(HANDOFF_DIR)
 .PHONY: views
 
 # The hand-off folder is a copy, so it is checked against the final files
@@ -840,27 +858,35 @@ check-handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))
 VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEWS_CHECK_WORK ?= $(BUILD_ROOT)/checks/views
 
-check-views-slice:
+# $(1) block, $(2) log name, $(3) period in ps
+define check_slice_views
 	@mkdir -p $(VIEWS_CHECK_WORK)
-	@echo "views of lpm_slice in $(VIEWS_CHECK_DIR), log in $(VIEWS_CHECK_WORK)/slice.log"
-	@BLOCK=lpm_slice VIEWS_DIR=$(VIEWS_CHECK_DIR) WORK=$(VIEWS_CHECK_WORK) CLOCK_PINS=core_clk STATIC_PINS="scan_en test_mode" \
-	  CHECK_PERIOD=$(CORE_PERIOD_PS) TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef timeout 600 \
-	  $(PNR) scripts/check_views.tcl > $(VIEWS_CHECK_WORK)/slice.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL) |^VIEWS" $(VIEWS_CHECK_WORK)/slice.log; \
-	  if grep -E "^\[(WARNING|ERROR)|^Error" $(VIEWS_CHECK_WORK)/slice.log; then \
-	    echo "VIEWS FAIL: the timer warned or stopped while reading, log in $(VIEWS_CHECK_WORK)/slice.log"; exit 1; fi; \
-	  grep -q "^VIEWS PASS" $(VIEWS_CHECK_WORK)/slice.log && [ $$status -eq 0 ] \
-	  || { echo "VIEWS FAIL: exit status $$status, log in $(VIEWS_CHECK_WORK)/slice.log"; exit 1; }
+	@echo "views of $(1) in $(VIEWS_CHECK_DIR), log in $(VIEWS_CHECK_WORK)/$(2).log"
+	@BLOCK=$(1) VIEWS_DIR=$(VIEWS_CHECK_DIR) WORK=$(VIEWS_CHECK_WORK) CLOCK_PINS=core_clk STATIC_PINS="scan_en test_mode" \
+	  CHECK_PERIOD=$(3) TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef timeout 600 \
+	  $(PNR) scripts/check_views.tcl > $(VIEWS_CHECK_WORK)/$(2).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL) |^VIEWS" $(VIEWS_CHECK_WORK)/$(2).log; \
+	  if grep -E "^\[(WARNING|ERROR)|^Error" $(VIEWS_CHECK_WORK)/$(2).log; then \
+	    echo "VIEWS FAIL: the timer warned or stopped while reading, log in $(VIEWS_CHECK_WORK)/$(2).log"; exit 1; fi; \
+	  grep -q "^VIEWS PASS" $(VIEWS_CHECK_WORK)/$(2).log && [ $$status -eq 0 ] \
+	  || { echo "VIEWS FAIL: exit status $$status, log in $(VIEWS_CHECK_WORK)/$(2).log"; exit 1; }
+endef
+
+check-views-slice:
+	$(call check_slice_views,lpm_slice,slice,$(CORE_PERIOD_PS))
+
+check-views-slice-n512:
+	$(call check_slice_views,lpm_slice_n512,slice_n512,$(SPEC_PERIOD_PS))
 
 # The merged top GDS must hold the eight slice copies where the DEF places
 # them, and the slice cell must hold its layout.
-VIEWS_CHECK_GDS ?= $(VIEWS_CHECK_DIR)/lpm_engine.gds
-VIEWS_CHECK_DEF ?= $(VIEWS_CHECK_DIR)/lpm_engine.def
-
 check-views-engine:
-	@$(PYTHON_EXE) -B scripts/check_top_gds.py --gds $(VIEWS_CHECK_GDS) --def $(VIEWS_CHECK_DEF) \
+	@$(PYTHON_EXE) -B scripts/check_top_gds.py --gds $(VIEWS_CHECK_DIR)/lpm_engine.gds --def $(VIEWS_CHECK_DIR)/lpm_engine.def \
 	  --top lpm_engine --block lpm_slice --copies 8
-.PHONY: check-views-slice check-views-engine
+
+check-views-engine-n512:
+	@$(PYTHON_EXE) -B scripts/check_top_gds.py --gds $(VIEWS_CHECK_DIR)/lpm_engine_n512.gds --def $(VIEWS_CHECK_DIR)/lpm_engine_n512.def \
+	  --top lpm_engine_n512 --block lpm_slice_n512 --copies 8
+.PHONY: check-views-slice check-views-engine check-views-slice-n512 check-views-engine-n512
 
 include checks.mk
-include part_n512.mk

@@ -100,6 +100,16 @@ gds-slice-n512: $(BUILD_ROOT)/lpm_slice_n512/7_finish.gds
 gds-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/7_finish.gds
 .PHONY: gds-slice-n512 gds-engine-n512
 
+# BENCH IN CI
+# Lock, design and bench alone; coverage and mutants run in bench-slice-n512
+# and bench-engine-n512.
+ci-bench-slice-n512: $(call block_sram_libs,lpm_slice_n512)
+	signoff run $(SIGNOFF_DIR)/lpm_slice-n512.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_slice-n512.ci
+
+ci-bench-engine-n512: $(call block_sram_libs,lpm_engine_n512)
+	signoff run $(SIGNOFF_DIR)/lpm_engine-n512.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/lpm_engine-n512.ci
+.PHONY: ci-bench-slice-n512 ci-bench-engine-n512
+
 # EARLY SIGN-OFF
 early-slice-n512: $(BUILD_ROOT)/lpm_slice_n512/4_place.odb
 	signoff run $(SIGNOFF_DIR)/lpm_slice-n512.toml --early $(BUILD_ROOT)/lpm_slice_n512/4_place.def
@@ -115,3 +125,40 @@ BASE_DIGESTS = runs/release-1.5-base.sha256
 check-base-release:
 	@python3 -B scripts/check_digests.py --build $(BUILD_ROOT) --list $(BASE_DIGESTS)
 .PHONY: check-base-release
+
+# TOP OF THE HALF-DEPTH PART
+# Bump feed points. Sign-off reads a committed copy of the ones that the
+# top's grid stage writes: sources-engine-n512 refreshes it, and
+# check-sources-engine-n512 fails while the two differ.
+N512_ENGINE_SOURCES = $(SIGNOFF_DIR)/lpm_engine-n512.sources.toml
+N512_ENGINE_SOURCES_NOTE = \# Copied from $(BUILD_ROOT)/lpm_engine_n512/power_sources.toml by make sources-engine-n512
+
+sources-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/3_pdn.odb
+	{ echo "$(N512_ENGINE_SOURCES_NOTE)"; cat $(BUILD_ROOT)/lpm_engine_n512/power_sources.toml; } > $(N512_ENGINE_SOURCES)
+
+check-sources-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/3_pdn.odb
+	@{ echo "$(N512_ENGINE_SOURCES_NOTE)"; cat $(BUILD_ROOT)/lpm_engine_n512/power_sources.toml; } | cmp -s - $(N512_ENGINE_SOURCES) \
+	  || { echo "$(N512_ENGINE_SOURCES) differs from the grid's bumps: run make sources-engine-n512"; exit 1; }
+	@echo "$(N512_ENGINE_SOURCES) matches the grid's bumps"
+.PHONY: sources-engine-n512 check-sources-engine-n512
+
+# Hold cells, congestion markers and routing demand of the top, as for the
+# base. The hub box follows the centre channel of this outline.
+hold-cells-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/$(HOLD_STAGE).odb
+	@$(call hold_cells,lpm_engine_n512)
+
+congestion-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/6_route.odb
+	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine_n512/reports/route_congestion.rpt \
+	  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD_ROOT)/lpm_engine_n512/6_route.def)
+
+N512_DEMAND_DIR ?= $(BUILD_ROOT)/lpm_engine_n512/demand
+N512_HUB ?= 166 159 196 209
+
+demand-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/6_route.odb
+	@mkdir -p $(N512_DEMAND_DIR)
+	@ROUTE_DB=$< GUIDES_OUT=$(N512_DEMAND_DIR)/guides.txt BLOCK=lpm_engine_n512 BUILD=$(N512_DEMAND_DIR) \
+	  $(PNR) scripts/route_guides.tcl > $(N512_DEMAND_DIR)/route_guides.log 2>&1 \
+	  || { tail -20 $(N512_DEMAND_DIR)/route_guides.log; exit 1; }
+	@python3 -B scripts/route_demand.py --guides $(N512_DEMAND_DIR)/guides.txt --def $(BUILD_ROOT)/lpm_engine_n512/6_route.def \
+	  $(foreach lef,$(call block_lefs,lpm_engine_n512) $(N512_SLICE_VIEW_DIR)/lpm_slice_n512.lef,--lef $(lef)) --hub $(N512_HUB) $(DEMAND_ARGS)
+.PHONY: hold-cells-engine-n512 congestion-engine-n512 demand-engine-n512

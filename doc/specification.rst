@@ -983,3 +983,79 @@ The ASAP7 scan flop has only an inverted output, so each chain inverts at every 
 
 MBIST runs March C- on all 48 SRAMs in parallel, started through the TAP.
 The 64-word descriptor collars act and compare only while address bits 7:6 are 0, so that the common address count of 0 to 255 does not alias.
+
+Half-depth part
+---------------
+
+From release 1.6 the project holds a second part for the DPU's cost-down cluster, the same engine with half the trie nodes.
+Each slice keeps 512 node words in four ``fakeram7_128x64`` banks (16.72 x 21.6 um) instead of 1,024 in four ``fakeram_256x64`` (16.72 x 42 um).
+Threads, result and descriptor banks, pipeline, pins and their order, clocks, modes, clock gating, spares, the throughput goal and every target at 1.125 GHz are the base's.
+There is no 1.2 GHz grade and no revision ECO of this part, so both of its levels close at 888.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base part
+     - Half-depth part
+   * - slice, top
+     - ``lpm_slice``, ``lpm_engine``
+     - ``lpm_slice_n512``, ``lpm_engine_n512``
+   * - sign-off configurations
+     - ``lpm_slice``, ``lpm_slice-1200mhz``, ``lpm_engine``, ``lpm_engine-eco``, ``lpm_engine-eco-1200mhz``
+     - ``lpm_slice-n512``, ``lpm_engine-n512``
+   * - node words a slice
+     - 1,024
+     - 512 (0x000 to 0x1FF)
+   * - node banks a slice
+     - four ``fakeram_256x64``
+     - four ``fakeram7_128x64``
+   * - SRAM area a slice
+     - 3,247.9 um2
+     - 1,883.5 um2
+   * - IDCODE
+     - ``0x04C50001`` (revision 0), ``0x14C50001`` (revision 1)
+     - ``0x04C51001``
+   * - register-port read of ``0x8001``
+     - 0 (revision 0), IDCODE (revision 1)
+     - IDCODE
+
+What software sees of the difference is in the interface specification, section Half-depth part.
+
+RTL
+^^^
+
+The base's five configurations keep release 1.5's layouts, so the files that the base's synthesis reads are not touched and its three netlists synthesize byte for byte as release 1.5's (``make check-base-release`` compares them and the final layouts with the digests of release 1.5's build).
+A parameter that picked the node macro would need a generate branch in the base's files, which adds a scope to every bank's cell names and would force all five base configurations through layout and sign-off again.
+The part therefore has its own files in rtl/n512 and shares every other unit, with the units' parameters at the base's values.
+
+- ``lpm_sram_128x64`` keeps the 256-word bank's 8-bit word address at its port, so the node-step, arbiter and table-port units drive it unchanged. Words 128 to 255 of a bank, which are node words 0x200 to 0x3FF, are not held. A write there is dropped before the collar, and a read there returns 0 without a macro access, from a flag that follows each access as the macro's read port does.
+- ``lpm_slice_n512`` is the base slice with the 128-word wrapper in each node bank.
+- ``lpm_engine_n512`` is revision 1 of the base top (eco/rev1_rtl.patch) with its own IDCODE and the half-depth slices, instantiated with no parameter override.
+- ``lpm_cfg_port_rev1`` and ``lpm_tap_rev1`` are revision 1's register port and TAP. They cannot be shared, because revision 1 exists for the base only as a patch to a copy of its frozen files, and a parameter in the base's files would change them. The TAP takes its IDCODE as a parameter (``0x04C51001`` here).
+
+The part's RTL froze with release 1.6 at these files. Its slice synthesizes to 16,404 cells, 4,794 of them flip-flops, at 888.8 ps.
+
+MBIST and SRAM power
+^^^^^^^^^^^^^^^^^^^
+
+The MBIST sequencer is the base's. Its march runs 256 words, the result banks' depth, and each collar takes part only at the addresses its macro holds, so the 128-word collar skips words 128 to 255 as the 64-word collar skips 64 to 255.
+A shorter march would leave result words 128 to 255 untested.
+
+The specification's three SRAM estimates fit 0.3 mW plus 0.6 mW for every 8 kbit at 1.125 GHz (1.5, 0.9 and 0.43 mW), so ``fakeram7_128x64`` (8 kbit) is estimated at 0.9 mW, an estimate like the others.
+A fit with a width term and a width-by-depth term gives 0.85 mW, and one additive in width and depth gives 1.2 mW.
+With 0.9 mW a slice's SRAMs draw 4.9 mW (base 7.3 mW), and the IR margin covers either of the other fits (section Half-depth IR below).
+
+Slice outline
+^^^^^^^^^^^^^
+
+The slice keeps the base's arrangement: two node bank columns at the south end with pins facing in, the result and descriptor pair between them at the south edge, and a hold-buffer channel at each column's pin edge.
+The width follows from that row, 2 x 16.72 um of node banks, 8.36 + 0.2 + 14.63 um of the pair and four channels of 0.54 + 4.32 um, 76.07 um in all, and the core is 76.896 um wide, the next multiple of the 0.432 um slice grid.
+The height comes from the part's own placed area without spares at 53.0%:
+
+- A first floorplan with a core of 76.896 x 124.2 um placed at 52.66% without spares, 5,029 um2 of cells with scan, taps, port buffers and placement repair and of SRAM.
+- At 53% that area needs a core of 9,488 um2, so 123.39 um (457 rows of 0.27 um).
+- The core is 76.896 x 123.39 um and the die, with the 1.08 um margin, 79.056 x 125.55 um (9,925.5 um2, aspect 1.59), 21% below the base's 12,553.4 um2 and within the part's ceiling of 10,500 um2.
+- Placed in this outline, the slice fills 52.97% without spares and 53.22% with them.
+
+The north edge carries the base's 586 signal pins in the base's order, at a step of about 0.12 um against 0.048 um of M5 pitch.

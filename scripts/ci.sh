@@ -69,11 +69,38 @@ else
   skipped early-engine "the top did not synthesize"
 fi
 
+# HALF-DEPTH PART
+# Its lock, design and bench beside its slice's flow to global placement
+# and its top's synthesis.
+step bench-slice-n512 make ci-bench-slice-n512 &
+bench_slice_n512=$!
+step bench-engine-n512 make ci-bench-engine-n512 &
+bench_engine_n512=$!
+
+if step place-slice-n512 make place-slice-n512; then
+  step check-placed-slice-n512 make check-placed-slice-n512
+  step equiv-slice-n512 make equiv-slice-n512
+  step early-slice-n512 make early-slice-n512
+  step check-floorplan-slice-n512 make check-floorplan-slice-n512
+else
+  for name in check-placed-slice-n512 equiv-slice-n512 early-slice-n512 check-floorplan-slice-n512; do
+    skipped $name "the half-depth slice did not reach placement"
+  done
+fi
+
+if step synth-engine-n512 make synth-engine-n512; then
+  step early-engine-n512 make early-engine-n512
+else
+  skipped early-engine-n512 "the half-depth top did not synthesize"
+fi
+
 wait $bench_slice
 wait $bench_engine
 wait $bench_slice_grade
 [[ -z $bench_eco ]] || wait $bench_eco
 [[ -z $bench_eco_grade ]] || wait $bench_eco_grade
+wait $bench_slice_n512
+wait $bench_engine_n512
 
 echo
 cat "$summary"
