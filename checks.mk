@@ -5,6 +5,11 @@ CHECK_DIR ?= $(BUILD_ROOT)/checks
 SIM_TIMEOUT ?= 1800
 export SIM SIM_TIMEOUT
 
+# The part's blocks. The half-depth part's checks set these and the inputs
+# below to its own (checks_n512.mk).
+SLICE_BLOCK ?= lpm_slice
+ENGINE_BLOCK ?= lpm_engine
+
 SLICE_NETLIST ?= $(BUILD_ROOT)/lpm_slice/7_finish.v
 ENGINE_NETLIST ?= $(BUILD_ROOT)/lpm_engine/7_finish.v
 SLICE_SPEF ?= $(BUILD_ROOT)/lpm_slice/7_finish.spef
@@ -43,17 +48,17 @@ check-sims: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
 
 # SCAN SHIFT
 # The slice's chains on its own netlist, then all 196 chains through the
-# engine's pins, with the slices as their netlists inside the top.
+# engine's pins, with the slices as their netlists inside the top. Each
+# netlist's chain report follows it in the same order.
 SCAN_CHAINS_SLICE = 20
 SCAN_CHAINS_ENGINE = 196
 
 check-scan-slice: $(CELL_MODELS)
-	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_slice lpm_slice "$(SLICE_NETLIST)" \
-	  "lpm_slice=$(SLICE_CHAIN_REPORT)" $(SCAN_CHAINS_SLICE)
+	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_slice "$(SLICE_NETLIST)" "$(SLICE_CHAIN_REPORT)" $(SCAN_CHAINS_SLICE)
 
 check-scan-engine: $(CELL_MODELS)
-	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_engine lpm_engine "$(ENGINE_NETLIST) $(SLICE_NETLIST)" \
-	  "lpm_slice=$(SLICE_CHAIN_REPORT) lpm_engine=$(ENGINE_CHAIN_REPORT)" $(SCAN_CHAINS_ENGINE)
+	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_engine "$(ENGINE_NETLIST) $(SLICE_NETLIST)" \
+	  "$(ENGINE_CHAIN_REPORT) $(SLICE_CHAIN_REPORT)" $(SCAN_CHAINS_ENGINE)
 
 # RESET FROM AN UNKNOWN STATE
 # The engine's RTL, then the final netlists of both levels, each from
@@ -75,6 +80,7 @@ check-reset-x: $(CELL_MODELS)
 	  log=$(CHECK_DIR)/reset_x/$$run.log; \
 	  if [ $$run = rtl ]; then echo "reset from unknown state, RTL"; options=; \
 	  else echo "reset from unknown state, netlists $(RESET_NETLISTS)"; options=--gates; fi; \
+	  options="$$options --define ENGINE_TOP=$(ENGINE_BLOCK)"; \
 	  scripts/sim_check.sh $$log "RESET X PASS" $(CHECK_DIR)/reset_x/$$run.f reset_x_tb $$options || status=1; \
 	  verdict=$$(grep -hoE "GATE ENABLE (PASS|FAIL).*" $$log 2>/dev/null | head -1); \
 	  echo "$${verdict:-GATE ENABLE FAIL: no verdict in $$log}"; \
@@ -84,40 +90,52 @@ check-reset-x: $(CELL_MODELS)
 
 # MBIST ON THE NETLISTS
 # Good memories, then a stuck bit in every node bank, every result bank
-# and every descriptor bank (the memory models' fault mask). Each run must
-# also count every macro of the engine as tested at every word.
-MBIST_FAULTS = 0 1 2 4
+# and every descriptor bank (the memory models' fault mask). A run written
+# MASK:WORD moves the stuck bit from word 5 to that word. Each run must
+# also count every macro of the engine as tested at every word it holds,
+# by a tally bound into each SRAM macro that the netlists instantiate.
+MBIST_FAULTS ?= 0 1 2 4
 MBIST_SRAMS = 48
 
 check-mbist-netlist: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/mbist
-	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(ENGINE_NETLIST) $(SLICE_NETLIST) tests/mbist_netlist_tb.sv \
-	  > $(CHECK_DIR)/mbist/netlist.f
 	@for file in $(ENGINE_NETLIST) $(SLICE_NETLIST); do \
 	  [ -s $$file ] || { echo "MBIST FAIL: missing input $$file"; exit 1; }; \
 	done
+	@python3 -B scripts/sram_binds.py $(foreach file,$(ENGINE_NETLIST) $(SLICE_NETLIST),--netlist $(file)) \
+	  $(SRAM_MODELS:%=--model %) --out $(CHECK_DIR)/mbist/sram_binds.sv \
+	  || { echo "MBIST FAIL: no tally for the SRAM macros of $(ENGINE_NETLIST)"; exit 1; }
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(ENGINE_NETLIST) $(SLICE_NETLIST) tests/mbist_netlist_tb.sv \
+	  $(CHECK_DIR)/mbist/sram_binds.sv > $(CHECK_DIR)/mbist/netlist.f
 	@status=0; \
 	for fault in $(MBIST_FAULTS); do \
-	  echo "MBIST through the TAP, stuck-bit mask $$fault"; \
-	  scripts/sim_check.sh $(CHECK_DIR)/mbist/stuck_$$fault.log "MBIST PASS" $(CHECK_DIR)/mbist/netlist.f \
-	    mbist_netlist_tb --gates +sram_stuck=$$fault $(MBIST_ARGS) || status=1; \
-	  grep -E "^MBIST SRAMS" $(CHECK_DIR)/mbist/stuck_$$fault.log; \
-	  grep -q "^MBIST SRAMS: $(MBIST_SRAMS) of $(MBIST_SRAMS) tested" $(CHECK_DIR)/mbist/stuck_$$fault.log \
-	    || { echo "MBIST FAIL: not all $(MBIST_SRAMS) SRAMs tested, log in $(CHECK_DIR)/mbist/stuck_$$fault.log"; status=1; }; \
+	  mask=$${fault%%:*}; word=; where=; name=$$mask; \
+	  case $$fault in *:*) word=+sram_stuck_word=$${fault#*:}; where=" at word $${fault#*:}"; name=$${mask}_word_$${fault#*:};; esac; \
+	  log=$(CHECK_DIR)/mbist/stuck_$$name.log; \
+	  echo "MBIST through the TAP, stuck-bit mask $$mask$$where"; \
+	  scripts/sim_check.sh $$log "MBIST PASS" $(CHECK_DIR)/mbist/netlist.f mbist_netlist_tb --gates \
+	    --define ENGINE_TOP=$(ENGINE_BLOCK) +sram_stuck=$$mask $$word $(MBIST_ARGS) || status=1; \
+	  grep -E "^MBIST SRAMS" $$log; \
+	  grep -q "^MBIST SRAMS: $(MBIST_SRAMS) of $(MBIST_SRAMS) tested" $$log \
+	    || { echo "MBIST FAIL: not all $(MBIST_SRAMS) SRAMs tested, log in $$log"; status=1; }; \
 	done; \
 	exit $$status
 
 # FLAT TIMING AND CLOCK TREE
 # The top's netlist with every slice copy's netlist and parasitics, timed
-# in the layout tool. FLAT_TOP = lpm_slice times the slice alone.
-FLAT_TOP ?= lpm_engine
-flat_inputs = FLAT_TOP=$(FLAT_TOP) BUILD=$(CHECK_DIR)/flat SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
-  ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF)
+# in the layout tool. FLAT_TOP set to the slice's block times the slice
+# alone.
+FLAT_TOP ?= $(ENGINE_BLOCK)
+flat_inputs = FLAT_TOP=$(FLAT_TOP) FLAT_SDC=$(call block_sdc,$(FLAT_TOP)) BUILD=$(CHECK_DIR)/flat \
+  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF)
 
-# Both run at each part's period, since the layouts serve both parts.
-check-flat-timing: $(SRAM_LIBS)
+# Both run at each part's period, since the base's layouts serve both parts.
+CHECK_PERIODS ?= $(PART_PERIODS_PS)
+CHECK_SRAM_LIBS ?= $(SRAM_LIBS)
+
+check-flat-timing: $(CHECK_SRAM_LIBS)
 	@mkdir -p $(CHECK_DIR)/flat
-	@status=0; for period in $(PART_PERIODS_PS); do \
+	@status=0; for period in $(CHECK_PERIODS); do \
 	  log=$(CHECK_DIR)/flat/timing_$(FLAT_TOP)_$$period.log; \
 	  echo "flat timing of $(FLAT_TOP) at $$period ps, log in $$log"; \
 	  CORE_PERIOD_PS=$$period $(flat_inputs) CHECK_REPORT=$(CHECK_DIR)/flat/paths_$(FLAT_TOP)_$$period.txt timeout 1800 \
@@ -128,9 +146,9 @@ check-flat-timing: $(SRAM_LIBS)
 	done; exit $$status
 
 # Skew and insertion delay at the slow corner, where the limits stand.
-check-clock-engine: $(SRAM_LIBS)
+check-clock-engine: $(CHECK_SRAM_LIBS)
 	@mkdir -p $(CHECK_DIR)/flat
-	@status=0; for period in $(PART_PERIODS_PS); do \
+	@status=0; for period in $(CHECK_PERIODS); do \
 	  log=$(CHECK_DIR)/flat/clock_$(FLAT_TOP)_$$period.log; \
 	  echo "clock tree of $(FLAT_TOP) at $$period ps, log in $$log"; \
 	  CORE_PERIOD_PS=$$period $(flat_inputs) CORNERS=slow timeout 1800 \
@@ -142,7 +160,7 @@ check-clock-engine: $(SRAM_LIBS)
 
 # CELL MIX AND FLOORPLAN
 check-slvt:
-	@python3 -B scripts/check_slvt.py --netlist lpm_slice=$(SLICE_NETLIST) --netlist lpm_engine=$(ENGINE_NETLIST)
+	@python3 -B scripts/check_slvt.py --netlist $(SLICE_NETLIST) --netlist $(ENGINE_NETLIST)
 
 # The floorplan check holds the slice's utilization. Its figure is taken
 # from a run on the placed design, whatever its other checks say.
@@ -150,7 +168,7 @@ UTILIZATION_DEF ?= $(BUILD_ROOT)/lpm_slice/4_place.def
 
 check-utilization:
 	@mkdir -p $(CHECK_DIR)/utilization
-	@BLOCK=lpm_slice BUILD=$(CHECK_DIR)/utilization CHECK_DEF=$(UTILIZATION_DEF) timeout 600 \
+	@BLOCK=$(SLICE_BLOCK) BUILD=$(CHECK_DIR)/utilization CHECK_DEF=$(UTILIZATION_DEF) timeout 600 \
 	  $(PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/utilization/check_floorplan.log 2>&1; \
 	  line=$$(grep -E "^(PASS|FAIL) +utilization " $(CHECK_DIR)/utilization/check_floorplan.log); \
 	  if [ -z "$$line" ]; then \
@@ -160,13 +178,31 @@ check-utilization:
 	  echo "$$line on $(UTILIZATION_DEF)"; \
 	  case "$$line" in PASS*) echo "UTILIZATION PASS";; *) echo "UTILIZATION FAIL"; exit 1;; esac
 
+# The whole floorplan check on the slice's placed DEF as it stands. The
+# level's own check-floorplan target would first rebuild the placement
+# from any flow input that has changed.
+FLOORPLAN_DEF ?= $(UTILIZATION_DEF)
+
+check-floorplan-placed:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@BLOCK=$(SLICE_BLOCK) BUILD=$(CHECK_DIR)/floorplan CHECK_DEF=$(FLOORPLAN_DEF) timeout 600 \
+	  $(PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|NOTE) |^FLOORPLAN" $(CHECK_DIR)/floorplan/check_floorplan.log; \
+	  grep -q "^FLOORPLAN CHECK PASS" $(CHECK_DIR)/floorplan/check_floorplan.log && [ $$status -eq 0 ] \
+	    || { echo "FLOORPLAN CHECK FAIL: exit status $$status, log in $(CHECK_DIR)/floorplan/check_floorplan.log"; exit 1; }
+.PHONY: check-floorplan-placed
+
+# The slice abstract that the top was placed with names the copies.
 CHANNELS_DEF ?= $(BUILD_ROOT)/lpm_engine/4_place.def
+SLICE_LEF ?= $(SLICE_VIEW_DIR)/$(SLICE_BLOCK).lef
 
 check-channels:
-	@python3 -B scripts/check_channels.py --def $(CHANNELS_DEF) --lef $(SLICE_VIEW_DIR)/lpm_slice.lef
+	@python3 -B scripts/check_channels.py --def $(CHANNELS_DEF) --lef $(SLICE_LEF)
 
 # IR DROP AT THE HOT SPOTS
 # Sign-off's static drop files of both levels, added at each slice copy.
+# The node banks are the slice's SRAMs with 64-bit words, each read from
+# its master's LEF in the kit.
 SLICE_IR_DIR ?= $(BUILD_ROOT)/signoff/lpm_slice/ir
 ENGINE_IR_DIR ?= $(BUILD_ROOT)/signoff/lpm_engine/ir
 SLICE_DEF ?= $(BUILD_ROOT)/lpm_slice/7_finish.def
@@ -174,8 +210,7 @@ ENGINE_DEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.def
 
 check-ir-hotspots:
 	@python3 -B scripts/check_ir_hotspots.py --slice-ir $(SLICE_IR_DIR) --slice-def $(SLICE_DEF) \
-	  --sram-lef $(KIT_LEF)/fakeram_256x64.lef --top-ir $(ENGINE_IR_DIR) --top-def $(ENGINE_DEF) \
-	  --slice-lef $(SLICE_VIEW_DIR)/lpm_slice.lef
+	  --lef-dir $(KIT_LEF) --top-ir $(ENGINE_IR_DIR) --top-def $(ENGINE_DEF) --slice-lef $(SLICE_LEF)
 
 # SPARE CELLS
 # Every planned spare of both levels in the final databases, as the plan in
@@ -184,10 +219,10 @@ check-ir-hotspots:
 SLICE_SPARE_DB ?= $(BUILD_ROOT)/lpm_slice/7_finish.odb
 ENGINE_SPARE_DB ?= $(BUILD_ROOT)/lpm_engine/7_finish.odb
 
-check-spares: $(SRAM_LIBS)
+check-spares: $(CHECK_SRAM_LIBS)
 	@mkdir -p $(CHECK_DIR)/spares
 	@status=0; \
-	for pair in lpm_slice:$(SLICE_SPARE_DB) lpm_engine:$(ENGINE_SPARE_DB); do \
+	for pair in $(SLICE_BLOCK):$(SLICE_SPARE_DB) $(ENGINE_BLOCK):$(ENGINE_SPARE_DB); do \
 	  level=$${pair%%:*}; log=$(CHECK_DIR)/spares/$$level.log; \
 	  BLOCK=$$level BUILD=$(BUILD_ROOT)/$$level CHECK_DB=$${pair#*:} timeout 600 \
 	    $(PNR) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
@@ -245,3 +280,5 @@ check-lockstep-engine: $(CELL_MODELS) lockstep-release
 	@{ echo "-f $(CELL_MODELS)"; printf '%s\n' $(SRAM_MODELS); cat $(LOCKSTEP_DIR)/release/files.f; \
 	  printf '%s\n' $(LOCKSTEP_ENGINE_RTL) tests/lockstep_engine_tb.sv; } > $(LOCKSTEP_DIR)/engine.f
 	$(call lockstep_runs,lockstep_engine_tb,$(LOCKSTEP_DIR)/engine.f,$(LOCKSTEP_ENGINE_CYCLES))
+
+include checks_n512.mk

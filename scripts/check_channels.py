@@ -6,7 +6,7 @@ import sys
 parser = argparse.ArgumentParser(description="Channels between the slice copies in the top's placed DEF.")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", required=True, help="the slice abstract that the top was placed with")
-parser.add_argument("--macro", default="lpm_slice")
+parser.add_argument("--macro", help="the slice's master; the one macro of the LEF if not given")
 parser.add_argument("--copies", type=int, default=8)
 parser.add_argument("--rows", type=int, default=2)
 parser.add_argument("--limit", type=float, default=12.0, help="widest channel, um")
@@ -24,7 +24,12 @@ try:
 except OSError as error:
     fail(str(error))
 
-macro = re.search(rf"^MACRO\s+{args.macro}\b(.*?)^END\s+{args.macro}\b", lef, re.S | re.M)
+if args.macro is None:
+    names = re.findall(r"^MACRO\s+(\S+)", lef, re.M)
+    if len(names) != 1:
+        fail(f"{args.lef} holds {len(names)} macros ({', '.join(names) or 'none'}): name the slice with --macro")
+    args.macro = names[0]
+macro = re.search(rf"^MACRO\s+{re.escape(args.macro)}\b(.*?)^END\s+{re.escape(args.macro)}\b", lef, re.S | re.M)
 size = macro and re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(1))
 if not size:
     fail(f"no SIZE of {args.macro} in {args.lef}")

@@ -11,7 +11,7 @@ proc worst {paths} {
 # registers that its own layout sees. Read flat, that mean also takes in
 # the slices' registers, so the top's port paths are shown but judged only
 # by sign-off. The slice alone is judged on all of its paths.
-set judge_ports [expr {$flat_top eq "lpm_slice"}]
+set judge_ports $alone
 set failures 0
 set report $::env(CHECK_REPORT)
 file delete $report

@@ -68,6 +68,29 @@ foreach inst [$chip_block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 
+# MACRO KINDS
+# A hardened block is a macro with scan ports, and a level that holds
+# copies of one is a top. An SRAM's kind follows from its word width.
+proc word_bits {master} {
+  set bits 0
+  foreach mterm [$master getMTerms] {
+    if {[regexp {^wd_in\[\d+\]$} [$mterm getName]]} { incr bits }
+  }
+  return $bits
+}
+set sram_kinds {64 node 32 result 28 descriptor}
+set block_copies {}
+foreach inst $macros {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[string match {scan_in\[*\]} [$mterm getName]]} {
+      lappend block_copies $inst
+      break
+    }
+  }
+}
+set top_level [expr {[llength $block_copies] > 0}]
+set plan_level [spares_plan_level $block]
+
 # OUTLINE AND UTILIZATION
 # Cells, taps and macros over the core, as sign-off counts it. The target
 # holds on the figure without spares. Fill and decap are not there before
@@ -84,7 +107,7 @@ run_check utilization {
   }
   set utilization [expr {100.0 * $area / $core_area}]
   set without [expr {100.0 * ($area - $spare_area) / $core_area}]
-  if {$block eq "lpm_slice"} {
+  if {!$top_level} {
     verdict utilization [expr {abs($without - $utilization_target) <= $utilization_window}] \
       [format "%.2f %% without spares (target %.1f +- %.1f), %.2f %% with them" $without \
         $utilization_target $utilization_window $utilization]
@@ -98,8 +121,8 @@ run_check utilization {
 # DEF holds no dont_touch mark, which the final spare check reads from the
 # database instead.
 run_check spares {
-  lassign [spares_audit $block none] problems found
-  set planned [llength [spares_planned $block]]
+  lassign [spares_audit $plan_level none] problems found
+  set planned [llength [spares_planned $plan_level]]
   set total 0
   set counts {}
   dict for {region count} $found {
@@ -107,18 +130,18 @@ run_check spares {
     lappend counts "$region $count"
   }
   set share [expr {100.0 * $total / [llength $cells]}]
-  set reach [spares_reach $block]
+  set reach [spares_reach $plan_level]
   verdict spares [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? "[llength $problems] faults, first [join [lrange $problems 0 2] {; }]" : \
       [format "%d of %d planned in %d islands of %s, %.2f %% of %d cells: %s" $total $planned \
-        [spares_island_count $block] $block $share [llength $cells] [join $counts {, }]]}]
+        [spares_island_count $plan_level] $plan_level $share [llength $cells] [join $counts {, }]]}]
   puts [format "NOTE  %-22s register to its region's nearest island, 90th percentile and farthest: %s" spare_reach \
     [join [lmap {region distance} $reach { format "%s %.0f/%.0f um" $region {*}$distance }] {, }]]
 }
 
 # The outline, macro, keep-out, pin and layer rules hold for the slice
 # only. The top is not checked against them here.
-if {$block eq "lpm_slice"} {
+if {!$top_level} {
   run_check outline {
     set aspect [expr {$die_height / $die_width}]
     verdict outline [expr {abs($aspect - $aspect_target) <= $aspect_window}] \
@@ -129,10 +152,12 @@ if {$block eq "lpm_slice"} {
   # Node banks in two columns flush with the west and east core edges, pins
   # facing in (MY on the west, R0 on the east). Result bank R0 and descriptor
   # bank MY on the south edge between the columns. No macro is turned by 90
-  # or 180 degrees, which would put its pins off the logic.
+  # or 180 degrees, which would put its pins off the logic. The node banks
+  # share one master.
   run_check macros {
     set problems {}
-    set counts [dict create fakeram_256x64 0 fakeram7_256x32 0 fakeram7_64x28 0]
+    set counts [dict create node 0 result 0 descriptor 0]
+    set node_masters {}
     set middle [expr {($core_left + $core_right) / 2.0}]
     set west_edge $core_left
     set east_edge $core_right
@@ -144,13 +169,16 @@ if {$block eq "lpm_slice"} {
       set x0 [um [$box xMin]]
       set x1 [um [$box xMax]]
       set y0 [um [$box yMin]]
-      if {![dict exists $counts $master]} {
+      set bits [word_bits [$inst getMaster]]
+      if {![dict exists $sram_kinds $bits]} {
         lappend problems "$name is an unexpected macro $master"
         continue
       }
-      dict incr counts $master
-      switch $master {
-        fakeram_256x64 {
+      set kind [dict get $sram_kinds $bits]
+      dict incr counts $kind
+      switch $kind {
+        node {
+          if {$master ni $node_masters} { lappend node_masters $master }
           if {$x0 + $x1 < 2.0 * $middle} {
             if {$orient ne "MY"} { lappend problems "$name stands in the west column as $orient, not MY" }
             if {abs($x0 - $core_left) > $edge_tolerance} { lappend problems "$name is not flush with the west edge" }
@@ -161,24 +189,27 @@ if {$block eq "lpm_slice"} {
             set east_edge [expr {min($east_edge, $x0)}]
           }
         }
-        fakeram7_256x32 {
+        result {
           if {$orient ne "R0"} { lappend problems "$name is $orient, not R0" }
           if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
         }
-        fakeram7_64x28 {
+        descriptor {
           if {$orient ne "MY"} { lappend problems "$name is $orient, not MY" }
           if {abs($y0 - $core_bottom) > $edge_tolerance} { lappend problems "$name is off the south edge" }
         }
       }
     }
-    foreach {master wanted} {fakeram_256x64 4 fakeram7_256x32 1 fakeram7_64x28 1} {
-      if {[dict get $counts $master] != $wanted} {
-        lappend problems "[dict get $counts $master] of $master, not $wanted"
+    foreach {kind wanted} {node 4 result 1 descriptor 1} {
+      if {[dict get $counts $kind] != $wanted} {
+        lappend problems "[dict get $counts $kind] $kind banks, not $wanted"
       }
     }
+    if {[llength $node_masters] > 1} {
+      lappend problems "the node banks are of [llength $node_masters] masters: [join $node_masters {, }]"
+    }
     foreach inst $macros {
-      set master [[$inst getMaster] getName]
-      if {$master eq "fakeram_256x64"} { continue }
+      set bits [word_bits [$inst getMaster]]
+      if {![dict exists $sram_kinds $bits] || [dict get $sram_kinds $bits] eq "node"} { continue }
       set box [$inst getBBox]
       if {[um [$box xMin]] < $west_edge || [um [$box xMax]] > $east_edge} {
         lappend problems "[$inst getName] is not between the node bank columns"
@@ -319,8 +350,7 @@ run_check scan_chains {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { incr chain_count }
   }
   set first_chain 0
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] ne "lpm_slice"} { continue }
+  foreach inst $block_copies {
     foreach mterm [[$inst getMaster] getMTerms] {
       if {[string match {scan_in\[*\]} [$mterm getName]]} { incr first_chain }
     }
@@ -367,7 +397,7 @@ run_check scan_chains {
   # Every flop but the spares and the top's TAP controller is a scan flop
   # on a chain, with SE on the scan enable. The others are counted apart,
   # and spare flops stay off every chain.
-  set unscanned [dict get {lpm_slice {} lpm_engine {u_tap.*}} $block]
+  set unscanned [expr {$top_level ? {u_tap.*} : {}}]
   set enable_net [[$chip_block findBTerm scan_en] getNet]
   set plain 0
   set off_chain 0

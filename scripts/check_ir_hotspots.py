@@ -8,10 +8,10 @@ import sys
 parser = argparse.ArgumentParser(description="Static IR drop at the slice's hot spots, both levels added.")
 parser.add_argument("--slice-ir", required=True, help="sign-off's ir folder of the slice")
 parser.add_argument("--slice-def", required=True, help="the slice's final DEF")
-parser.add_argument("--sram-lef", required=True, help="LEF of the node bank macro")
+parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEFs, one MASTER.lef each")
 parser.add_argument("--top-ir", required=True, help="sign-off's ir folder of the top")
 parser.add_argument("--top-def", required=True, help="the top's final DEF")
-parser.add_argument("--slice-lef", required=True, help="the slice abstract that the top was placed with")
+parser.add_argument("--slice-lef", required=True, help="the slice abstract that the top was placed with, which holds the slice alone")
 parser.add_argument("--supply", type=float, default=0.70, help="V")
 parser.add_argument("--scale", type=float, default=1.25, help="power over the power virus")
 parser.add_argument("--limit", type=float, default=21.0, help="mV per rail, both levels")
@@ -46,25 +46,35 @@ def macro_size(lef_path, name):
     return float(size.group(1)), float(size.group(2)), macro.group(1)
 
 
-def placements(def_path, master):
-    """Name, lower left corner and orientation of each instance of a master, in um."""
+def components(def_path):
+    """Name, master and placement of each component: lower left corner in um and orientation."""
     text = read_text(def_path)
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.S | re.M)
     if not units or not section:
         fail(f"no UNITS or COMPONENTS section in {def_path}")
     scale = float(units.group(1))
-    found = {}
+    found = []
     for statement in section.group(1).split(";"):
         fields = statement.split()
-        if len(fields) < 3 or fields[0] != "-" or fields[2] != master:
+        if len(fields) < 3 or fields[0] != "-":
             continue
         placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
-        if not placed:
-            fail(f"{fields[1]} is not placed in {def_path}")
-        name = fields[1].replace("\\", "")
-        found[name] = (int(placed.group(2)) / scale, int(placed.group(3)) / scale, placed.group(4))
+        place = placed and (int(placed.group(2)) / scale, int(placed.group(3)) / scale, placed.group(4))
+        found.append((fields[1].replace("\\", ""), fields[2], place))
     return found
+
+
+def placements(found, master, def_path):
+    """Placement of each instance of a master."""
+    placed = {}
+    for name, cell, place in found:
+        if cell != master:
+            continue
+        if not place:
+            fail(f"{name} is not placed in {def_path}")
+        placed[name] = place
+    return placed
 
 
 def read_voltages(folder, rail):
@@ -101,9 +111,26 @@ def union(first, second):
 
 
 # NODE BANKS
+# The slice's SRAM master with 64-bit words, from the masters of its DEF
+# that have a LEF in the SRAM folder.
+slice_parts = components(args.slice_def)
+node_masters = []
+for master in sorted({cell for _, cell, _ in slice_parts}):
+    lef_path = os.path.join(args.lef_dir, f"{master}.lef")
+    if not os.path.exists(lef_path):
+        continue
+    _, _, body = macro_size(lef_path, master)
+    if len(re.findall(r"^\s*PIN\s+wd_in\[\d+\]", body, re.M)) == 64:
+        node_masters.append(master)
+if len(node_masters) != 1:
+    fail(f"{len(node_masters)} SRAM masters with 64-bit words in {args.slice_def} ({', '.join(node_masters) or 'none'}), "
+         f"with LEFs in {args.lef_dir}")
+node_master = node_masters[0]
+node_lef = os.path.join(args.lef_dir, f"{node_master}.lef")
+
 # The LEF puts every pin on one edge. Its side after the placement's
 # orientation is the bank's pin edge, which faces the decoders.
-bank_width, bank_height, bank_lef = macro_size(args.sram_lef, "fakeram_256x64")
+bank_width, bank_height, bank_lef = macro_size(node_lef, node_master)
 pin_x = []
 for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", bank_lef, re.S | re.M):
     if re.search(r"\bUSE\s+(POWER|GROUND)\b", body):
@@ -111,15 +138,15 @@ for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", bank_lef, r
     for x0, x1 in re.findall(r"\bRECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s*;", body):
         pin_x.append((float(x0) + float(x1)) / 2.0)
 if not pin_x:
-    fail(f"no signal pin shapes in {args.sram_lef}")
+    fail(f"no signal pin shapes in {node_lef}")
 pins_west = max(pin_x) < bank_width / 2.0
-banks = placements(args.slice_def, "fakeram_256x64")
+banks = placements(slice_parts, node_master, args.slice_def)
 
 spots = {}
 for index in range(4):
     name = BANK.format(index)
     if name not in banks:
-        fail(f"no node bank {name} in {args.slice_def}")
+        fail(f"no node bank {name} of {node_master} in {args.slice_def}")
     x, y, orient = banks[name]
     if orient in TURNED:
         fail(f"{name} is turned ({orient}), which the hot-spot frame does not cover")
@@ -174,10 +201,14 @@ if missing:
     fail(f"the top's IR figures are missing ({', '.join(missing)} in {args.top_ir}), so the two levels cannot be "
          f"added; the slice alone gives up to {worst:.2f} mV of the {args.limit:.0f} mV per rail")
 
-slice_width, slice_height, _ = macro_size(args.slice_lef, "lpm_slice")
-copies = placements(args.top_def, "lpm_slice")
+slice_masters = re.findall(r"^MACRO\s+(\S+)", read_text(args.slice_lef), re.M)
+if len(slice_masters) != 1:
+    fail(f"{args.slice_lef} holds {len(slice_masters)} macros, not the slice alone")
+slice_master = slice_masters[0]
+slice_width, slice_height, _ = macro_size(args.slice_lef, slice_master)
+copies = placements(components(args.top_def), slice_master, args.top_def)
 if len(copies) != 8:
-    fail(f"{len(copies)} slice copies in {args.top_def}, expected 8")
+    fail(f"{len(copies)} copies of {slice_master} in {args.top_def}, expected 8")
 
 
 def to_top(box, x, y, orient):

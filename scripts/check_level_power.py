@@ -25,7 +25,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Checks that the top's power and IR count every hardened block copy with the power of its own sign-off run.")
     parser.add_argument("top", help="the top's sign-off folder (report.json, power/, ir/)")
-    parser.add_argument("--block", required=True, help="master name of the hardened block")
+    parser.add_argument("--block", help="master name of the hardened block; the block run's own top if not given")
     parser.add_argument("--block-report", required=True, help="report.json of the block's own sign-off run")
     parser.add_argument("--tolerance", type=float, default=0.001, help="relative difference allowed between the totals")
     args = parser.parse_args()
@@ -33,6 +33,10 @@ def main():
     top_folder = Path(args.top)
     top = read_report(top_folder / "report.json")
     block = read_report(args.block_report)
+    if args.block is None:
+        args.block = block.get("top")
+        if not isinstance(args.block, str) or not args.block:
+            fail(f"{args.block_report} names no top")
     if block.get("top") != args.block:
         fail(f"{args.block_report} is a run of {block.get('top')}, not of {args.block}")
 

@@ -134,3 +134,25 @@ def port_bits(module, port):
         return [port]
     step = -1 if msb >= lsb else 1
     return [f"{port}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def top_module(modules, path):
+    """The one module of a file that no other module of it instantiates."""
+    used = {master for module in modules.values() for master, _, _ in module.instances}
+    tops = sorted(name for name in modules if name not in used)
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top modules ({', '.join(tops) or 'none'})")
+    return tops[0]
+
+
+if __name__ == "__main__":
+    import argparse
+    import sys
+
+    parser = argparse.ArgumentParser(description="Print the top module of a netlist.")
+    parser.add_argument("netlist")
+    args = parser.parse_args()
+    try:
+        print(top_module(read(args.netlist), args.netlist))
+    except (OSError, ValueError) as error:
+        sys.exit(f"netlist: {error}")

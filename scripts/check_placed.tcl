@@ -92,7 +92,7 @@ foreach inst $macros {
     }
   }
 }
-if {[llength $macros] == 0 && $block eq "lpm_slice"} {
+if {[llength $macros] == 0 && $level eq "slice"} {
   puts "no macro found in $block"
   incr illegal
 }

@@ -6,7 +6,8 @@ import sys
 import check_netlist
 
 parser = argparse.ArgumentParser(description="Share of SLVT cells at each level of the final netlists.")
-parser.add_argument("--netlist", action="append", required=True, metavar="MODULE=FILE")
+parser.add_argument("--netlist", action="append", required=True, metavar="[MODULE=]FILE",
+                    help="a level's netlist; its top module unless MODULE names another")
 parser.add_argument("--limit", type=float, default=25.0, help="percent")
 args = parser.parse_args()
 
@@ -16,9 +17,10 @@ PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_")
 levels = []
 missing = []
 for item in args.netlist:
-    name, _, path = item.partition("=")
+    name, path = item.split("=", 1) if "=" in item else ("", item)
     try:
         modules = check_netlist.read(path)
+        name = name or check_netlist.top_module(modules, path)
     except (OSError, ValueError) as error:
         missing.append(f"cannot read {path}: {error}")
         continue

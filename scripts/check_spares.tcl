@@ -14,7 +14,8 @@ if {![file exists $db_file]} {
 read_db $db_file
 
 # COUNTS BY REGION AND TYPE
-lassign [spares_audit $block all] problems found
+set plan_level [spares_plan_level $block]
+lassign [spares_audit $plan_level all] problems found
 set by_type [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp "^${spare_prefix}.*_\\d+_(\[a-z0-9\]+)_\\d+$" [$inst getName] -> type]} {
@@ -31,7 +32,7 @@ dict for {type count} $by_type {
 }
 
 # VERDICT
-set planned [llength [spares_planned $block]]
+set planned [llength [spares_planned $plan_level]]
 foreach problem [lrange $problems 0 19] { puts "fault: $problem" }
 if {[llength $problems]} {
   puts "SPARES FAIL: [llength $problems] faults, $total of $planned planned spares intact in $block on $db_file"

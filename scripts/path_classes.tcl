@@ -5,17 +5,17 @@
 # level's STAGE database (placed with estimated wires, or routed with its
 # extracted parasitics in SPEF); LEVEL = flat reads the top and every slice
 # copy as check-flat-timing does. The period comes from CORE_PERIOD_PS.
-set level $::env(LEVEL)
+set path_level $::env(LEVEL)
 set out_file $::env(PATHS_OUT)
 set path_count 3000
 if {[info exists ::env(PATH_COUNT)]} { set path_count $::env(PATH_COUNT) }
 
-if {$level eq "flat"} {
+if {$path_level eq "flat"} {
   set ::env(CORNERS) slow
   source scripts/check_flat_load.tcl
   load_mode func
   check_annotation
-} elseif {$level eq "block"} {
+} elseif {$path_level eq "block"} {
   set ::env(CORNERS) slow
   source flow/setup.tcl
   set ::clock_tree_built [expr {$::env(STAGE) ne "4_place"}]
@@ -31,13 +31,13 @@ if {$level eq "flat"} {
     set_propagated_clock [all_clocks]
   }
 } else {
-  error "LEVEL is '$level': use block or flat"
+  error "LEVEL is '$path_level': use block or flat"
 }
 
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
-set clocks [expr {$level eq "block" && !$::clock_tree_built ? ", ideal clocks" : ""}]
-puts $out "# level $level, core_clk period $::env(CORE_PERIOD_PS) ps, slow corner, function mode, setup$clocks"
+set clocks [expr {$path_level eq "block" && !$::clock_tree_built ? ", ideal clocks" : ""}]
+puts $out "# level $path_level, core_clk period $::env(CORE_PERIOD_PS) ps, slow corner, function mode, setup$clocks"
 close $out
 with_output_to_variable text {
   report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format summary -digits 2

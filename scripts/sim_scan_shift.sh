@@ -1,10 +1,9 @@
 #!/bin/bash
 set -u
 work=$1
-top=$2
-netlists=$3    # the top's netlist first
-reports=$4     # MODULE=FILE chain reports
-expected=$5    # chains at the top's pins
+netlists=$2    # the top's netlist first, then each hardened block's
+reports=$3     # chain report of each netlist, in the same order
+expected=$4    # chains at the top's pins
 mkdir -p "$work"
 
 for file in $netlists; do
@@ -14,10 +13,24 @@ for file in $netlists; do
   fi
 done
 
-# CHAIN TABLE
+# MODULES
+# Each netlist's own top module owns its chain report, and the first one is
+# the bench's design.
+read -r -a netlist_list <<< "$netlists"
+read -r -a report_list <<< "$reports"
+if [ ${#report_list[@]} -ne ${#netlist_list[@]} ]; then
+  echo "SCAN SHIFT FAIL: ${#report_list[@]} chain reports for ${#netlist_list[@]} netlists"
+  exit 1
+fi
 trace_args=""
-for file in $netlists; do trace_args="$trace_args --netlist $file"; done
-for item in $reports; do trace_args="$trace_args --report $item"; done
+for index in "${!netlist_list[@]}"; do
+  file=${netlist_list[$index]}
+  module=$(python3 -B scripts/check_netlist.py "$file") || { echo "SCAN SHIFT FAIL: no top module in $file"; exit 1; }
+  [ "$index" -eq 0 ] && top=$module
+  trace_args="$trace_args --netlist $file --report $module=${report_list[$index]}"
+done
+
+# CHAIN TABLE
 python3 -B scripts/check_scan_chains.py $trace_args --top "$top" --table "$work/chains.txt" > "$work/trace.log" 2>&1
 trace_status=$?
 grep -E "^(ERROR|SCAN TRACE)" "$work/trace.log" | head -12
@@ -33,15 +46,16 @@ if [ "$chains" -ne "$expected" ]; then
 fi
 
 # SIMULATION
-define=""
-if [ "$top" = lpm_engine ]; then define="--define SCAN_ENGINE=$chains"; fi
+# A top with hardened blocks takes the engine's ports in the bench.
+defines="--define SCAN_TOP=$top"
+if [ ${#netlist_list[@]} -gt 1 ]; then defines="$defines --define SCAN_ENGINE=$chains"; fi
 {
   echo "-f $CELL_MODELS"
   for file in $SRAM_MODELS; do echo "$file"; done
   for file in $netlists; do echo "$file"; done
   echo "tests/scan_shift_tb.sv"
 } > "$work/files.f"
-timeout "$SIM_TIMEOUT" $SIM "$work/files.f" scan_shift_tb --gates $define \
+timeout "$SIM_TIMEOUT" $SIM "$work/files.f" scan_shift_tb --gates $defines \
   +chains="$work/chains.txt" > "$work/sim.log" 2>&1
 sim_status=$?
 grep -E "^(ERROR|chain|SCAN SHIFT)" "$work/sim.log" | head -30

@@ -1,3 +1,10 @@
+# The plan that a block was built with: its own, or else its level's in the
+# base part, whose islands the half-depth part's blocks take.
+proc spares_plan_level {block} {
+  if {[dict exists $::spare_plan $block]} { return $block }
+  return [dict get {slice lpm_slice engine lpm_engine} $::level]
+}
+
 # Compares the design with the level's plan. Returns the problems, and the
 # cells found in each region as a dict. Each planned cell must stand with
 # its master, placed, every input on its island's tie net (a flop's clock

@@ -21,15 +21,21 @@ module fakeram7_64x28 (
   input                   ce_in;
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
-  reg [BITS-1:0] stuck_ones;    // OR-ed into reads of word 5
+  reg [BITS-1:0] stuck_ones;    // OR-ed into reads of the faulty word
   reg [31:0]     stuck_mask;
+  integer        stuck_word;    // 5 unless +sram_stuck_word names another
+  reg [ADDR_WIDTH-1:0] stuck_addr;
   integer        j;
 
   // FAULT INJECTION
+  // A faulty word that the macro does not hold plants no fault.
   initial begin
     stuck_ones = {BITS{1'b0}};
     stuck_mask = 32'd0;
-    if ($value$plusargs("sram_stuck=%h", stuck_mask)) begin
+    if (!$value$plusargs("sram_stuck_word=%d", stuck_word))
+      stuck_word = 5;
+    stuck_addr = stuck_word[ADDR_WIDTH-1:0];
+    if (stuck_word < WORD_DEPTH && $value$plusargs("sram_stuck=%h", stuck_mask)) begin
       if ((stuck_mask & 32'd4) != 32'd0)
         stuck_ones[3] = 1'b1;
     end
@@ -50,7 +56,7 @@ module fakeram7_64x28 (
       else begin
         if (we_in)
           mem[addr_in] <= wd_in;
-        if (addr_in == 5)
+        if (addr_in == stuck_addr)
           rd_out <= mem[addr_in] | stuck_ones;
         else
           rd_out <= mem[addr_in];

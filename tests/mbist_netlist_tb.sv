@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
 // Runs MBIST through the TAP on the engine and checks the fail flags.
+`ifndef ENGINE_TOP
+`define ENGINE_TOP lpm_engine
+`endif
+
 package sram_tally_pkg;
   int instances;
   int tested;
@@ -8,8 +12,9 @@ package sram_tally_pkg;
 endpackage
 
 // SRAM ACCESS TALLY
-// Bound into every macro model, so the count comes from the netlist's own
-// instances rather than from the fail flags.
+// Bound into every macro model that the netlists instantiate, so the count
+// comes from their own instances rather than from the fail flags. The binds
+// are written from the netlists by scripts/sram_binds.py.
 module sram_tally #(
   parameter string KIND       = "",
   parameter int    WORDS      = 256,
@@ -57,13 +62,6 @@ module sram_tally #(
 
 endmodule
 
-bind fakeram_256x64 sram_tally #(.KIND("node"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
-  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
-bind fakeram7_256x32 sram_tally #(.KIND("result"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
-  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
-bind fakeram7_64x28 sram_tally #(.KIND("descriptor"), .WORDS(WORD_DEPTH), .ADDR_WIDTH(ADDR_WIDTH), .BITS(BITS)) u_tally (
-  .clk (clk), .ce_in (ce_in), .we_in (we_in), .addr_in (addr_in), .wd_in (wd_in));
-
 module mbist_netlist_tb;
 
   localparam bit [3:0] IR_MBIST_CTRL = 4'b0010;
@@ -89,7 +87,7 @@ module mbist_netlist_tb;
   logic tdi = 1'b0;
   wire  tdo;
 
-  lpm_engine dut (
+  `ENGINE_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .cfg_clk       (cfg_clk),

@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
 // Four-state check that every control output of the engine is known after reset.
+`ifndef ENGINE_TOP
+`define ENGINE_TOP lpm_engine
+`endif
+
 module reset_x_tb;
 
   localparam int CORE_RESET_CYCLES = 16;
@@ -39,7 +43,7 @@ module reset_x_tb;
   wire [31:0] rsp1_value;
   wire [63:0] cfg_rdata;
 
-  lpm_engine dut (
+  `ENGINE_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .cfg_clk       (cfg_clk),

@@ -1,6 +1,14 @@
 `timescale 1ns/1ps
 
 // Shifts a random pattern through every scan chain of the netlist.
+`ifndef SCAN_TOP
+`ifdef SCAN_ENGINE
+`define SCAN_TOP lpm_engine
+`else
+`define SCAN_TOP lpm_slice
+`endif
+`endif
+
 module scan_shift_tb;
 
 `ifdef SCAN_ENGINE
@@ -21,7 +29,7 @@ module scan_shift_tb;
 
   // Both functional clocks shift at 250 MHz in phase, and resets stay high.
 `ifdef SCAN_ENGINE
-  lpm_engine dut (
+  `SCAN_TOP dut (
     .core_clk   (clk),
     .core_rst_n (1'b1),
     .cfg_clk    (clk),
@@ -34,7 +42,7 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 `else
-  lpm_slice dut (
+  `SCAN_TOP dut (
     .core_clk   (clk),
     .core_rst_n (1'b1),
     .scan_en    (scan_en),
