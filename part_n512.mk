@@ -147,12 +147,13 @@ check-sources-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/3_pdn.odb
 hold-cells-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/$(HOLD_STAGE).odb
 	@$(call hold_cells,lpm_engine_n512)
 
+N512_HUB ?= 166 159 196 209
+
 congestion-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/6_route.odb
-	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine_n512/reports/route_congestion.rpt \
+	@python3 -B scripts/congestion_map.py $(BUILD_ROOT)/lpm_engine_n512/reports/route_congestion.rpt --window $(N512_HUB) \
 	  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD_ROOT)/lpm_engine_n512/6_route.def)
 
 N512_DEMAND_DIR ?= $(BUILD_ROOT)/lpm_engine_n512/demand
-N512_HUB ?= 166 159 196 209
 
 demand-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/6_route.odb
 	@mkdir -p $(N512_DEMAND_DIR)

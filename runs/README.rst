@@ -739,6 +739,26 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 12,553.4 and 142,846.7 um2 (power 14.39, 15.40; 139.31, 139.31, 148.79 mW)
      - release-7.rst
+   * - half-depth top, band trials at 75.06, 80.19 and 85.05 um on the slice's final views, seeds 1 to 3 at 75.06 um
+     - half-depth top
+     - second global route
+     - +30.0 to +71.8
+     - 0
+     - +7.1 to +10.1
+     - 2 to 8 edges over adjusted capacity, none short of tracks; busiest band column 61.4 to 68.1% of its free tracks
+     - -
+     - 117,515 to 121,021 um2
+     - lpm_engine_n512-band-1.rst
+   * - half-depth top on the chosen outline (``make finish-engine-n512``)
+     - half-depth top
+     - finish
+     - +59.0
+     - 0
+     - +11.2
+     - 6 edges over adjusted capacity, none short of tracks
+     - 0
+     - 351.000 x 334.800 um, 117,515 um2
+     - lpm_engine_n512-band-1.rst
 
 Scheduling runs by memory
 -------------------------

@@ -88,7 +88,7 @@ def main():
     cells = []
     for name, component in layout["components"].items():
         master = component["master"]
-        if master == "lpm_slice" or PHYSICAL.match(master):
+        if layout_files.is_slice(master) or PHYSICAL.match(master):
             continue
         if master not in macros:
             fail(f"no LEF macro {master} for {name}")

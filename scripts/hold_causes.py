@@ -66,7 +66,7 @@ class Netlist:
 
     def kind(self, inst):
         master = self.components[inst]["master"]
-        if master == "lpm_slice":
+        if layout_files.is_slice(master):
             return "slice"
         if SEQUENTIAL.match(master):
             return "register"

@@ -15,6 +15,14 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# The slice master of each part: the base and the half-depth derivative.
+SLICE_MASTERS = ("lpm_slice", "lpm_slice_n512")
+
+
+def is_slice(master):
+    return master in SLICE_MASTERS
+
+
 # LEF
 
 def read_lef(paths):
@@ -250,13 +258,13 @@ def floorplan(layout, macros):
     channels of each row, all in um."""
     slices = []
     for name, component in layout["components"].items():
-        if component["master"] == "lpm_slice":
+        if is_slice(component["master"]):
             match = re.search(r"(\d+)$", name)
             if not match:
                 raise LayoutError(f"slice {name} has no index")
             slices.append((int(match.group(1)), name, footprint(layout, macros, name)))
     if len(slices) != 8:
-        raise LayoutError(f"{len(slices)} lpm_slice instances in {layout['path']}, 8 expected")
+        raise LayoutError(f"{len(slices)} slice instances in {layout['path']}, 8 expected")
     slices.sort()
     boxes = {name: box for _, name, box in slices}
     rows = {}
@@ -357,7 +365,7 @@ def net_classes(layout, macros):
             label, rule = "clock", "clock use"
         if label is None:
             for inst, pin in net["pins"]:
-                if inst != "PIN" and components[inst]["master"] == "lpm_slice":
+                if inst != "PIN" and is_slice(components[inst]["master"]):
                     label = first_rule(SLICE_PIN_RULES, pin)
                     if label is None:
                         raise LayoutError(f"slice pin {pin} of net {name} fits no class")
