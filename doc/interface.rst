@@ -490,3 +490,63 @@ While ``bist_run`` is high the slice makes no functional access to its banks and
 ``bist_clear`` clears the fail flags.
 ``bist_done`` rises for one cycle once the read of the command marked ``bist_last`` has been compared.
 A fail flag is sticky until ``bist_clear`` or reset.
+
+Half-depth part
+---------------
+
+The half-depth part is a tape-out of its own, made of ``lpm_engine_n512`` and eight copies of ``lpm_slice_n512``.
+Each slice holds 512 node words instead of 1,024, in four node banks of 128 words.
+Everything else is as in the sections above: the pins and their order, clocks, resets, throughput, table formats, lookups, ordering, the packet bus, the TAP, MBIST, scan and the slice ports.
+The part carries revision 1's register map with a JTAG part number of its own.
+The table below gives every difference from revision 0 of the base part.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base part, revision 0
+     - Half-depth part
+   * - node words in each slice
+     - 1,024, node addresses ``0x000`` to ``0x3FF``
+     - 512, node addresses ``0x000`` to ``0x1FF``
+   * - node banks
+     - four of 256 words
+     - four of 128 words
+   * - IDCODE
+     - ``0x04C50001``
+     - ``0x04C51001`` (part number ``0x4C51``, version 0)
+   * - register-port read of ``0x8001``
+     - 0
+     - IDCODE in bits 31:0, 0 in bits 63:32
+   * - register-port write of ``0x8001``
+     - ignored
+     - ignored
+   * - MBIST addresses at which the node banks take part
+     - 0 to 255
+     - 0 to 127 (address bit 7 is 0)
+
+The part behaves as the base part would with node words ``0x200`` to ``0x3FF`` of every slice held at 0.
+Node addresses keep their 10 bits in descriptor words, node words and the walk, so the formats are unchanged and no address is folded into the words that the part holds.
+Only ``0x8001`` itself is the revision register: every other address with bit 15 set behaves as in the base part, ``0xC001`` included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access that the base part accepts
+     - Outcome in the half-depth part
+   * - table write of node word ``0x200`` to ``0x3FF``, to one slice or by broadcast
+     - acknowledged with a table access's timing; no word changes
+   * - table read of node word ``0x200`` to ``0x3FF``
+     - returns 0
+   * - walk to a child at node address 512 or more (``child + n`` computed in 10 bits)
+     - the node reads as all zero, so the walk ends there and returns the longest match found so far, or a miss
+   * - LPM map whose root is 512 or more
+     - the root reads as all zero, so the call is a miss
+
+Software must load images made for 512 node words.
+An image made for 1,024 words loads without any error, because every write is acknowledged, but its walks end early at the missing words.
+For example, a node at ``0x1FC`` with every external bit set and a child field of ``0x1FE`` has its first two children at ``0x1FE`` and ``0x1FF`` and the others at ``0x200`` to ``0x20D``.
+A walk to its fourth child reads a zero node at ``0x201``, never word ``0x001``.
+
+The MBIST sequencer still counts addresses 0 to 255, and the node banks sit out the upper half as the descriptor banks sit out all but addresses 0 to 63.
+A run therefore takes as long as in the base part, leaves every held word at 0 and keeps the fail flags' numbering.

@@ -3,7 +3,7 @@ package lpm_ref_pkg;
   // TABLE SIZES AND FIELDS
 
   localparam int SLICES       = 8;
-  localparam int NODE_WORDS   = 1024;
+  localparam int NODE_WORDS   = 1024;   // node addresses; a part may hold fewer words
   localparam int RESULT_WORDS = 256;
   localparam int DESC_WORDS   = 64;
 
@@ -107,11 +107,18 @@ package lpm_ref_pkg;
     longint result_reads;                  // result words read
     journal_entry_t journal[$];
 
-    function new();
+    int        node_words;                 // node words that the part holds, from address 0
+    bit [31:0] revision_idcode;            // read at 0x8001, 0 where the part has no such register
+
+    // Node words at or above node_words read as 0 and ignore writes, so they
+    // are known from the start.
+    function new(int part_node_words = NODE_WORDS, bit [31:0] part_idcode = 32'h0);
+      node_words = part_node_words;
+      revision_idcode = part_idcode;
       clear_all();
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < NODE_WORDS; i++)
-          node_known[s][i] = 1'b0;
+          node_known[s][i] = (i >= node_words);
         for (int i = 0; i < RESULT_WORDS; i++)
           result_known[s][i] = 1'b0;
         for (int i = 0; i < DESC_WORDS; i++)
@@ -186,8 +193,10 @@ package lpm_ref_pkg;
     function void set_word(int slice, int table_kind, int index, bit [63:0] data);
       case (table_kind)
         TABLE_NODE: begin
-          node[slice][index] = data;
-          node_known[slice][index] = 1'b1;
+          if (index < node_words) begin
+            node[slice][index] = data;
+            node_known[slice][index] = 1'b1;
+          end
         end
         TABLE_RESULT: begin
           result[slice][index] = data[31:0];
@@ -247,6 +256,13 @@ package lpm_ref_pkg;
       if (!known(slice, table_kind, index))
         unknown_read = 1'b1;
       return word(slice, table_kind, index);
+    endfunction
+
+    // A read as the register port answers it, revision register included
+    function bit [63:0] register_read(bit [15:0] addr);
+      if (revision_idcode != 32'h0 && addr == 16'h8001)
+        return {32'h0, revision_idcode};
+      return read(addr);
     endfunction
 
     // The word that a write, cut short by a reset, may or may not have reached,
@@ -547,7 +563,7 @@ package lpm_ref_pkg;
   // consecutive node addresses and results at consecutive result addresses,
   // both wrapping. Below the deepest level a node that could be a leaf is
   // sometimes built with children instead, so that full-stride prefixes are
-  // stored both ways.
+  // stored both ways. Node words come from the part's node_words.
   class lpm_trie_builder;
 
     typedef struct {
@@ -565,10 +581,12 @@ package lpm_ref_pkg;
     int               results;
     int               deepest_level;
     int               push_down_percent;
+    int               node_words;
 
-    function new(int max_len, int node_start, int result_start);
+    function new(int max_len, int node_start, int result_start, int part_node_words = NODE_WORDS);
+      node_words = part_node_words;
       deepest_level = (max_len + 3) / 4 - 1;
-      next_node = node_start % NODE_WORDS;
+      next_node = node_start % node_words;
       next_result = result_start % RESULT_WORDS;
       push_down_percent = 25;
       nodes = 0;
@@ -586,10 +604,15 @@ package lpm_ref_pkg;
       prefixes.push_back('{bits: bits, len: len, value: value});
     endfunction
 
+    // A child's address is the 10-bit sum of the first child's and its
+    // rank, so a block may wrap at the end of the node addresses but not at
+    // the end of a shorter part's words. Such a block starts again at 0.
     function int take_nodes(int count);
       int first;
+      if (node_words < NODE_WORDS && next_node + count > node_words)
+        next_node = 0;
       first = next_node;
-      next_node = (next_node + count) % NODE_WORDS;
+      next_node = (next_node + count) % node_words;
       nodes += count;
       return first;
     endfunction
@@ -662,7 +685,7 @@ package lpm_ref_pkg;
         if (current.level >= 15 && !leaf)
           $error("trie builder: inner node at level 15");
 
-        child_base = $urandom_range(NODE_WORDS - 1);
+        child_base = $urandom_range(node_words - 1);
         if (!leaf && external != 0)
           child_base = take_nodes($countones(external));
         result_base = $urandom_range(RESULT_WORDS - 1);
