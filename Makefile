@@ -778,6 +778,7 @@ signoff:
 	$(MAKE) -k checks
 	$(MAKE) -k checks-eco
 	$(MAKE) -k checks-n512
+	$(MAKE) bench-compare-logs COMPARE_SUFFIX=
 	$(MAKE) views
 
 # RELEASE RUNS
@@ -890,3 +891,4 @@ check-views-engine-n512:
 .PHONY: check-views-slice check-views-engine check-views-slice-n512 check-views-engine-n512
 
 include checks.mk
+include bench_compare.mk

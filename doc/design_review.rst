@@ -10,6 +10,7 @@ Rows R5-1 to R5-8 come from reading the plan of release 1.2 (spare cells and the
 Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz grade) against the requirements and the project at release 1.2, and rows R6-5 to R6-15 from the findings of that release's work.
 Rows R7-1 to R7-8 come from one reading of the plan of release 1.4 (clock gating by register group) against the requirements and the project at release 1.3, and rows R7-9 onward from the findings of that release's work.
 Rows DR-34 to DR-39 come from one reading of the plan of release 1.5 (smaller outlines from measured area and routing demand) against the requirements and the project at release 1.4, and rows R8-1 onward from the findings of that release's work.
+Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-depth part) against the requirements and the project at release 1.5, and rows R9-1 onward from the findings of that release's work.
 
 .. list-table::
    :header-rows: 1
@@ -490,3 +491,33 @@ Rows DR-34 to DR-39 come from one reading of the plan of release 1.5 (smaller ou
      - minor
      - The record, the README and the table of runs name 39c2ad2, and the record says what was corrected.
      - ``git log`` in the release clone (runs/release-7.rst, section Corrections).
+   * - DR-40
+     - Built from rtl/ with the base's register map, the half-depth part returns IDCODE ``0x04C50001`` and 0 at ``0x8001``, as base revision 0. Software loads a 1,024-word image, every write is acknowledged and those to ``0x200`` to ``0x3FF`` are dropped; a node at ``0x1FC`` with a child at ``0x201`` walks mod 512 to word ``0x001``, another map's root, and answers hit with a wrong value, while a table read of ``0x201`` returns 0.
+     - serious
+     - The part carries revision 1's register map as RTL and its own IDCODE ``0x04C51001``. Node words ``0x200`` to ``0x3FF`` read as zero for the walk as for the table port: the node bank wrapper drops writes there and returns 0 for reads, and keeps the 10-bit address, so nothing is folded.
+     - The part's bench against the model: IDCODE by the TAP and at ``0x8001``, walks to a child and to a root at 512 or more.
+   * - DR-41
+     - A parameter that picks the node macro works only through a generate branch, which adds a scope to every bank's cell names in the base, so the base's netlist changes and all five base configurations must be rebuilt and signed off again, the revision ECO included.
+     - serious
+     - The base's files are not touched; the part has its own slice, top and wrapper files and shares the units at their base parameters.
+     - ``make check-base-release``: the base's three netlists and three layouts equal release 1.5's (runs/base-equal-1.rst), and again in the release build.
+   * - DR-42
+     - With the floorplan's rules the part's top is 351.0 x 335.3 um, and a narrower die draws the band's nets closer, so release 1.5's band demand is a lower bound and a band below 75.06 um could overflow.
+     - serious
+     - The band comes from trial global routes of the part's own outline, never below 75.06 um, within a ceiling of 124,000 um2.
+     - Band trials at 75.06, 80.19 and 85.05 um and the final global route after repair, no edge short of tracks (runs/lpm_engine_n512-band-1.rst).
+   * - DR-43
+     - The table test writes ``0x3A5``, ``0x2FF`` and ``0x3FF`` and reads back only those, so a part that drops address bit 9 on writes passes, and the last node word ``0x1FF`` is never an edge.
+     - moderate
+     - Kinds, edges and alias lists come from the node-word count, every write into the empty range is followed by a read of addr - ``0x200``, and ``0x1FF`` and ``0x200`` are edges.
+     - The part's table test, and a hand-made mutant that drops bit 9 on table writes, which the bench must kill.
+   * - DR-44
+     - A sequencer depth parameter has no correct use, since the march must still cover the result banks' 256 words, and the netlist MBIST bench binds its per-word tally to ``fakeram_256x64`` by name, so on the part it would count 16 SRAMs.
+     - minor
+     - The sequencer stays, the 128-word collar skips addresses beyond its macro, and the netlist MBIST bench finds the SRAMs by query and plants faults at word 127 of a node bank and word 200 of a result bank.
+     - ``make checks-n512``: MBIST through the TAP on the part's final netlists, 48 of 48 SRAMs tested and every planted fault found.
+   * - DR-45
+     - The 0.9 mW estimate for ``fakeram7_128x64`` is one fit of three points; other fits give 0.85 and 1.2 mW.
+     - minor
+     - The estimate stays at 0.9 mW, with the other fits stated in the specification.
+     - Static IR and the hot spots of the part at 1.25 times power.

@@ -1059,3 +1059,21 @@ The height comes from the part's own placed area without spares at 53.0%:
 - Placed in this outline, the slice fills 52.97% without spares and 53.22% with them.
 
 The north edge carries the base's 586 signal pins in the base's order, at a step of about 0.12 um against 0.048 um of M5 pitch.
+
+Top outline
+^^^^^^^^^^^
+
+The top keeps the base's arrangement and rules: two rows of four slices around the central band, slice origins on the 0.432 um grid, centre channel 11.664 um, outer channels 6.048 um, side strips 4.32 um and end strips 3.24 um, and the pins on the base's edges in the base's groups and regions.
+With the half-depth slice that gives a die of 351.0 um, and the band sets the height.
+The band carries the base's nets, and a narrower die could draw them closer, so its height was taken from trial global routes of this outline (runs/lpm_engine_n512-band-1.rst), sized for a busiest column at no more than 73.3% of its free M4 and M6 tracks, the highest use that any top of the project has routed, and never below the base's 75.06 um.
+
+- At 75.06 um the busiest band column carries 1,734 to 1,754 of 2,574 free tracks over three placement seeds (67.4% to 68.1%), against release 1.5's 1,888, and no gcell edge is short of tracks after repair.
+- The worst seed would need 69.9 um at 73.3%, so the floor of 75.06 um binds, and bands of 80.19 and 85.05 um bought nothing that the router needed.
+- The channels and strips carry at most the use that the base's widths were sized at (centre channel 65%, outer channels 39%, east strip 29%, end strips 52%), so they keep those widths.
+
+The die is 351.0 x 334.8 um (117,515 um2), 17.7% below the base's 142,847 um2 and within the part's ceiling of 124,000 um2.
+Bumps on the 50 um pitch form 7 columns by 7 rows, 25 VDD and 24 VSS, and the grid puts its M7 pairs on each slice column's centre line as the base's does.
+
+The packet bus's first stage sits at the mean arrival of the top's registers in both tops (within 2 ps at SS and FF, ``scripts/clock_groups.tcl``), so this top's tree is the base's.
+Its inputs still take about 40 to 50 ps of hold padding each at FF, because the 5% derates act on the whole insertion delay of about 370 ps at SS and the port budgets count from the mean arrival without common-path credit.
+The top takes 3,810 hold cells (release 1.5: 4,084, of them 1,127 on the packet bus inputs against 1,291) and 228 SLVT cells (0.6%, release 1.5: 3.6%), with both counted by cause in the run record.

@@ -102,6 +102,9 @@ wait $bench_slice_grade
 wait $bench_slice_n512
 wait $bench_engine_n512
 
+# The base's bench must print what release 1.5's printed.
+step bench-compare make bench-compare-logs
+
 echo
 cat "$summary"
 failed=$(grep -c " FAIL " "$summary")
