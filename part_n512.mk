@@ -163,3 +163,11 @@ demand-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/6_route.odb
 	@python3 -B scripts/route_demand.py --guides $(N512_DEMAND_DIR)/guides.txt --def $(BUILD_ROOT)/lpm_engine_n512/6_route.def \
 	  $(foreach lef,$(call block_lefs,lpm_engine_n512) $(N512_SLICE_VIEW_DIR)/lpm_slice_n512.lef,--lef $(lef)) --hub $(N512_HUB) $(DEMAND_ARGS)
 .PHONY: hold-cells-engine-n512 congestion-engine-n512 demand-engine-n512
+
+# PICTURE
+# The base top's drawing script on the half-depth top.
+picture-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/7_finish.odb
+	QT_QPA_PLATFORM=offscreen BLOCK=lpm_engine_n512 BUILD=$(BUILD_ROOT)/lpm_engine_n512 CORNERS=typical CORE_PERIOD_PS=$(SPEC_PERIOD_PS) \
+	  SLICE_VIEW_DIR=$(N512_SLICE_VIEW_DIR) openroad -exit -no_init -threads $(THREADS_PNR) flow/lpm_engine/picture.tcl \
+	  > $(BUILD_ROOT)/lpm_engine_n512/logs/picture.log 2>&1 || { tail -20 $(BUILD_ROOT)/lpm_engine_n512/logs/picture.log; exit 1; }
+.PHONY: picture-engine-n512

@@ -521,3 +521,38 @@ Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-d
      - minor
      - The estimate stays at 0.9 mW, with the other fits stated in the specification.
      - Static IR and the hot spots of the part at 1.25 times power.
+   * - R9-1
+     - The plan of release 1.6 has the packet bus's first stage clocked 52 ps ahead of the tree's mean arrival in release 1.5, from the record of release 1.5's outline trials and row R8-4. On release 1.5's finished database the stage sits +1.7 ps (SS) and +1.2 ps (FF) from the mean arrival of the top's registers; the 52 ps is the 5% derates on the whole insertion delay, which a port path, timed from the mean arrival without common-path credit, sees in full.
+     - moderate
+     - No change of the tree: the half-depth top clocks the stage at the mean arrival as the base does (-0.5 ps at SS). The stage's hold padding of 40 to 50 ps an input stays, since it comes from the derates. The base's ECO script keeps its comment, since the base's files are frozen; the record of release 1.5's trials and row R8-4 are corrected by this row.
+     - ``scripts/clock_groups.tcl`` on both tops' final databases (runs/lpm_engine_n512-band-1.rst, section Packet bus first stage).
+   * - R9-2
+     - The half-depth slice's grid stage cut both rails into pieces at all six SRAMs (``PSM-0069``), because its macro grid took the SDC's variable ``srams``, which the constraints set to a list of Liberty cells, and found no macro instance.
+     - minor
+     - The grid names the three masters from the setup's node-bank name.
+     - The slice's grid stage and sign-off's ``grid`` check (runs/lpm_slice_n512-outline-1.rst).
+   * - R9-3
+     - The flow setup's new global ``level`` overwrote the path-class script's own variable of that name, so the header line of ``make path-classes-*`` named the wrong level.
+     - minor
+     - The path-class script calls its variable ``path_level``.
+     - ``make path-classes-flat`` output.
+   * - R9-4
+     - The plan expected a narrower die to draw the band's nets closer, so release 1.5's 1,888 tracks at the busiest column would be a lower bound. On the half-depth top the busiest column carries 1,734 to 1,754 tracks over three seeds, with the redirects at 483 against 641; the cause of the fall was not traced.
+     - minor
+     - The band stays at its floor of 75.06 um, which the trials show is not binding at 73.3% of the free tracks.
+     - Band trials and the final route (runs/lpm_engine_n512-band-1.rst).
+   * - R9-5
+     - Two bad inputs of the project checks no longer act on release 1.5's netlists: the flat-timing case ``flat_timing_slow_path.txt`` passes (+25.9 ps), and ``reset_x_cfg_ack_unreset.txt`` names a flop that was renamed, so its edit does not apply.
+     - minor
+     - Both stay in tests/cases as listed misses; ``reset_x_cfg_ack_looped.txt`` is added beside the second, and the flat-timing check's other case still fails it.
+     - tests/cases/README.rst.
+   * - R9-6
+     - The half-depth top's pins are in the base's edges, layers, groups and regions, but the pin placer orders them within each region for the placement, as it did between releases 1.4 and 1.5, so their sequence along an edge is not the base's.
+     - minor
+     - Taken as the base's order: the slice places its pins in a fixed order, and each top gets its positions from its own views (doc/integration.rst, section Half-depth part).
+     - The pin table generated from the part's views.
+   * - R9-7
+     - The half-depth top's grid stage leaves out one M5-to-M6 via in the north end strip at (265.92, 331.09) um, beside ``u_slice3``'s keep-out.
+     - minor
+     - None: both rails stay in one piece and the strap is fed from its other crossings.
+     - Sign-off's ``grid`` and ``ir`` checks of ``lpm_engine-n512``.

@@ -272,6 +272,57 @@ if {!$top_level} {
       "$signal_pins signal pins on the north edge, $supply_pins supply pins on $supply_pin_layer[expr {[llength $wrong] ? "; [llength $wrong] wrong, first [lindex $wrong 0]" : ""}]"
   }
 
+  # PIN ORDER AND PITCH
+  # West to east: the request, redirect-in and redirect-out groups, then the
+  # reset and clock, then the response lanes, table, MBIST and scan groups,
+  # each group in dictionary order. Every pin stands on an M5 track, and
+  # neighbours keep at least two tracks apart, so that each can be reached
+  # on its own track on the narrowest slice.
+  run_check pin_order {
+    set track 0.048
+    set track_offset 0.012
+    set min_gap [expr {2 * $track}]
+    set groups {req_* rdi_* rdo_* core_rst_n core_clk rsp0_* rsp1_* tbl_* bist_* {scan_* test_mode}}
+    set pins {}
+    foreach bterm [$chip_block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} { continue }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      lappend pins [list [$bterm getName] [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]]
+    }
+    set expected {}
+    foreach group $groups {
+      set members {}
+      foreach pin $pins {
+        foreach pattern $group {
+          if {[string match $pattern [lindex $pin 0]]} { lappend members [lindex $pin 0]; break }
+        }
+      }
+      lappend expected {*}[lsort -dictionary $members]
+    }
+    set placed {}
+    set problems {}
+    set smallest 1e9
+    set previous ""
+    foreach pin [lsort -real -index 1 $pins] {
+      lassign $pin name x
+      lappend placed $name
+      set steps [expr {($x - $track_offset) / $track}]
+      if {abs($steps - round($steps)) > 0.01} { lappend problems "$name off the M5 tracks at $x um" }
+      if {$previous ne ""} { set smallest [expr {min($smallest, $x - $previous)}] }
+      set previous $x
+    }
+    if {[llength $expected] != [llength $pins]} {
+      lappend problems "[expr {[llength $pins] - [llength $expected]}] pins in no group"
+    } elseif {$placed ne $expected} {
+      for {set index 0} {[lindex $placed $index] eq [lindex $expected $index]} {incr index} {}
+      lappend problems "pin $index from the west is [lindex $placed $index], [lindex $expected $index] expected"
+    }
+    if {$smallest < $min_gap - 1e-6} { lappend problems [format "neighbours %.3f um apart" $smallest] }
+    verdict pin_order [expr {[llength $problems] == 0}] \
+      [format "%d signal pins west to east in the group order, on M5 tracks, at least %.3f um apart%s" [llength $pins] $smallest \
+        [expr {[llength $problems] ? "; [llength $problems] faults, first [lindex $problems 0]" : ""}]]
+  }
+
   # ROUTING LAYERS
   # The flow's own settings, and every pin and supply wire of the design.
   run_check routing_layers {
