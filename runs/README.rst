@@ -739,6 +739,36 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 12,553.4 and 142,846.7 um2 (power 14.39, 15.40; 139.31, 139.31, 148.79 mW)
      - release-7.rst
+   * - base rebuilt with release 1.6's flow setup and synthesis script, ``make check-base-release``
+     - slice, top, revision 1
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 netlists and layouts equal release 1.5's
+     - base-equal-1.rst
+   * - half-depth slice, first core 76.896 x 124.2 um
+     - half-depth slice
+     - placement
+     - +36.2
+     - 0
+     - -
+     - 0 short of tracks
+     - -
+     - 52.66% without spares
+     - lpm_slice_n512-outline-1.rst
+   * - half-depth slice, core 76.896 x 123.39 um, ``make finish-slice-n512`` and sign-off of the physical checks
+     - half-depth slice
+     - finish, partial sign-off
+     - +37.9
+     - 0
+     - +8.8
+     - 0 short of tracks
+     - 0
+     - 9,925.5 um2, 52.97% without spares
+     - lpm_slice_n512-outline-1.rst
    * - half-depth top, band trials at 75.06, 80.19 and 85.05 um on the slice's final views, seeds 1 to 3 at 75.06 um
      - half-depth top
      - second global route

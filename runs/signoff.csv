@@ -128,6 +128,49 @@ lpm_engine-eco-1200mhz,setup_slack_ns,0.026469
 lpm_engine-eco-1200mhz,synth_cells,22047
 lpm_engine-eco-1200mhz,timed_endpoints,45842
 lpm_engine-eco-1200mhz,wire_length_um,964672
+lpm_engine-n512,bench_ceiling_lookups_per_kcycle,2000
+lpm_engine-n512,bench_ceiling_packet_toggles_per_bit_cycle,0.5
+lpm_engine-n512,bench_ceiling_port0_calls_per_cycle,1
+lpm_engine-n512,bench_ceiling_port0_responses_per_cycle,1
+lpm_engine-n512,bench_ceiling_port1_calls_per_cycle,1
+lpm_engine-n512,bench_ceiling_port1_responses_per_cycle,1
+lpm_engine-n512,bench_ceiling_redirects_per_cycle,2
+lpm_engine-n512,bench_ceiling_window_end_ns,34789.6
+lpm_engine-n512,bench_ceiling_window_start_ns,33014.5
+lpm_engine-n512,bench_lookups_per_kcycle,2000
+lpm_engine-n512,bench_random_lookups_per_kcycle,1764.5
+lpm_engine-n512,bench_redirect_lookups_per_kcycle,1998
+lpm_engine-n512,bench_redirect_window_end_ns,15390.4
+lpm_engine-n512,bench_redirect_window_start_ns,14503.3
+lpm_engine-n512,bench_virus_descriptor_reads_per_cycle,0.335
+lpm_engine-n512,bench_virus_latency_bound_cycles,634
+lpm_engine-n512,bench_virus_latency_least_cycles,58
+lpm_engine-n512,bench_virus_latency_most_cycles,114
+lpm_engine-n512,bench_virus_lookups_per_cycle,0.335
+lpm_engine-n512,bench_virus_node_bank0_reads_per_cycle,0.658
+lpm_engine-n512,bench_virus_node_bank1_reads_per_cycle,0.691
+lpm_engine-n512,bench_virus_node_bank2_reads_per_cycle,0.678
+lpm_engine-n512,bench_virus_node_bank3_reads_per_cycle,0.653
+lpm_engine-n512,bench_virus_node_reads_per_bank_cycle,0.67
+lpm_engine-n512,bench_virus_packet_toggles_per_bit_cycle,0.5
+lpm_engine-n512,bench_virus_result_reads_per_cycle,0.335
+lpm_engine-n512,bench_virus_window_end_ns,28983
+lpm_engine-n512,bench_virus_window_start_ns,27207.9
+lpm_engine-n512,bench_workload_window_end_ns,31124.8
+lpm_engine-n512,bench_workload_window_start_ns,29349.7
+lpm_engine-n512,cell_area_um2,5996.97
+lpm_engine-n512,core_area_um2,116038
+lpm_engine-n512,die_area_um2,117515
+lpm_engine-n512,excepted_endpoints,1520
+lpm_engine-n512,exceptions,15
+lpm_engine-n512,hold_slack_ns,0.01043
+lpm_engine-n512,max_delays_ns,9.8888
+lpm_engine-n512,period_ns,0.8888
+lpm_engine-n512,power_mw,118.911
+lpm_engine-n512,setup_slack_ns,0.067093
+lpm_engine-n512,synth_cells,21974
+lpm_engine-n512,timed_endpoints,45842
+lpm_engine-n512,wire_length_um,889186
 lpm_slice,bench_ceiling_lookups_per_kcycle,2000
 lpm_slice,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_slice,bench_ceiling_port0_calls_per_cycle,1
@@ -212,3 +255,45 @@ lpm_slice-1200mhz,setup_slack_ns,0.031462
 lpm_slice-1200mhz,synth_cells,16531
 lpm_slice-1200mhz,timed_endpoints,20580
 lpm_slice-1200mhz,wire_length_um,201941
+lpm_slice-n512,bench_ceiling_lookups_per_kcycle,2000
+lpm_slice-n512,bench_ceiling_packet_toggles_per_bit_cycle,0.5
+lpm_slice-n512,bench_ceiling_port0_calls_per_cycle,1
+lpm_slice-n512,bench_ceiling_port0_responses_per_cycle,1
+lpm_slice-n512,bench_ceiling_port1_calls_per_cycle,1
+lpm_slice-n512,bench_ceiling_port1_responses_per_cycle,1
+lpm_slice-n512,bench_ceiling_redirects_per_cycle,2
+lpm_slice-n512,bench_ceiling_window_end_ns,34789.6
+lpm_slice-n512,bench_ceiling_window_start_ns,33014.5
+lpm_slice-n512,bench_lookups_per_kcycle,2000
+lpm_slice-n512,bench_random_lookups_per_kcycle,1764.5
+lpm_slice-n512,bench_redirect_lookups_per_kcycle,1998
+lpm_slice-n512,bench_redirect_window_end_ns,15390.4
+lpm_slice-n512,bench_redirect_window_start_ns,14503.3
+lpm_slice-n512,bench_virus_descriptor_reads_per_cycle,0.335
+lpm_slice-n512,bench_virus_latency_bound_cycles,634
+lpm_slice-n512,bench_virus_latency_least_cycles,58
+lpm_slice-n512,bench_virus_latency_most_cycles,114
+lpm_slice-n512,bench_virus_lookups_per_cycle,0.335
+lpm_slice-n512,bench_virus_node_bank0_reads_per_cycle,0.658
+lpm_slice-n512,bench_virus_node_bank1_reads_per_cycle,0.691
+lpm_slice-n512,bench_virus_node_bank2_reads_per_cycle,0.678
+lpm_slice-n512,bench_virus_node_bank3_reads_per_cycle,0.653
+lpm_slice-n512,bench_virus_node_reads_per_bank_cycle,0.67
+lpm_slice-n512,bench_virus_packet_toggles_per_bit_cycle,0.5
+lpm_slice-n512,bench_virus_result_reads_per_cycle,0.335
+lpm_slice-n512,bench_virus_window_end_ns,28983
+lpm_slice-n512,bench_virus_window_start_ns,27207.9
+lpm_slice-n512,bench_workload_window_end_ns,31124.8
+lpm_slice-n512,bench_workload_window_start_ns,29349.7
+lpm_slice-n512,cell_area_um2,3222.72
+lpm_slice-n512,core_area_um2,9488.2
+lpm_slice-n512,die_area_um2,9925.48
+lpm_slice-n512,excepted_endpoints,0
+lpm_slice-n512,exceptions,1
+lpm_slice-n512,hold_slack_ns,0.008777
+lpm_slice-n512,period_ns,0.8888
+lpm_slice-n512,power_mw,11.9234
+lpm_slice-n512,setup_slack_ns,0.037907
+lpm_slice-n512,synth_cells,16404
+lpm_slice-n512,timed_endpoints,20588
+lpm_slice-n512,wire_length_um,193578
