@@ -192,3 +192,31 @@ Limits of these figures
 - Only one slice can be saturated through the ports at a time. The top counts all eight copies at that power, which overstates any real traffic.
 - Power comes from a zero-delay simulation, so glitch power is left out.
 - The drop is static. Dynamic drop, decoupling and the package are not analysed; clock gating makes the current step larger when many gates open in one cycle, which a dynamic analysis would have to take.
+
+Half-depth part
+---------------
+
+The half-depth part keeps the base's limits and grids, on its smaller outlines (doc/specification.rst, section Half-depth part).
+Its record runs (commit 7be2eed, runs/signoff.csv) take the slice's power from the virus run and the top's from the ceiling window as the base's do, on full tries of 512 node words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - SRAMs (estimate)
+     - Static drop, VDD and VSS
+     - Limit
+   * - ``lpm_slice_n512``, each copy
+     - 11.92 mW
+     - 5.12 mW
+     - 1.79 and 2.29 mV, at a leaf clock buffer at (27, 33.6) um between the west node banks and the result bank
+     - 3.4 mV
+   * - ``lpm_engine_n512``, whole
+     - 118.91 mW, 23.52 mW of it in the top's own cells
+     - in the copies
+     - 5.17 and 5.30 mV, at ``core_clk`` tree buffers near (172, 205) um in the band's hub
+     - 13.4 mV
+
+``make checks-n512`` adds both levels' drops at each of the 192 hot spots of the eight copies (banks, decoders and clock buffers) at 1.25 times the power: the worst is 9.49 mV on VSS at bank 1 of ``u_slice2``, with its decoder and clock buffers, against 21 mV.
+The virus reads the node banks at 0.670 of full rate, as in the base.

@@ -1044,7 +1044,7 @@ A shorter march would leave result words 128 to 255 untested.
 
 The specification's three SRAM estimates fit 0.3 mW plus 0.6 mW for every 8 kbit at 1.125 GHz (1.5, 0.9 and 0.43 mW), so ``fakeram7_128x64`` (8 kbit) is estimated at 0.9 mW, an estimate like the others.
 A fit with a width term and a width-by-depth term gives 0.85 mW, and one additive in width and depth gives 1.2 mW.
-With 0.9 mW a slice's SRAMs draw 4.9 mW (base 7.3 mW), and the IR margin covers either of the other fits (section Half-depth IR below).
+With 0.9 mW a slice's SRAMs draw 4.9 mW (base 7.3 mW), and the IR margin covers either of the other fits (subsection IR drop below).
 
 Slice outline
 ^^^^^^^^^^^^^
@@ -1077,3 +1077,13 @@ Bumps on the 50 um pitch form 7 columns by 7 rows, 25 VDD and 24 VSS, and the gr
 The packet bus's first stage sits at the mean arrival of the top's registers in both tops (within 2 ps at SS and FF, ``scripts/clock_groups.tcl``), so this top's tree is the base's.
 Its inputs still take about 40 to 50 ps of hold padding each at FF, because the 5% derates act on the whole insertion delay of about 370 ps at SS and the port budgets count from the mean arrival without common-path credit.
 The top takes 3,810 hold cells (release 1.5: 4,084, of them 1,127 on the packet bus inputs against 1,291) and 228 SLVT cells (0.6%, release 1.5: 3.6%), with both counted by cause in the run record.
+
+IR drop
+^^^^^^^
+
+The part keeps the base's limits: 3.4 mV (0.48%) for the slice and 13.4 mV (1.92%) for the top at the measured power, and 21 mV at any hot spot at 1.25 times the power with both levels added.
+Its record runs (commit 7be2eed) measure the slice at 11.92 mW at the virus, 5.12 mW of it in the SRAMs, with 1.79 and 2.29 mV of drop, and the top at 118.91 mW at the ceiling with 5.17 and 5.30 mV.
+The slice's drop is above the base's 1.51 and 1.68 mV, since its core draws about 5% more power for each um2 and the narrower slice has 32 supply pin shapes a rail on M6 against the base's 43, and it stays within its share.
+The worst hot spot is 9.49 mV on VSS at bank 1 of ``u_slice2`` and its decoder and clock buffers (``make checks-n512``), against 7.85 mV in the base.
+With the node banks at the additive fit's 1.2 mW in place of 0.9 mW, the slice's SRAMs would draw 1.2 mW more, about 10% of its power, and its drop and the hot spots would rise by about as much, to about 10.4 mV at worst.
+
