@@ -731,17 +731,18 @@ check-parts:
 	exit $$status
 .PHONY: check-parts
 
-# The slices' runs are small and run side by side, each with its log: the
-# base slice at both parts and the half-depth slice. They read the slices'
-# GDS, which the views targets do not build.
+# The slices' runs run side by side, each with its log and four cores: the
+# base slice at both parts and the half-depth slice. With their default
+# cores three runs need about 45 GB early on, and the third was killed for
+# memory. They read the slices' GDS, which the views targets do not build.
 SLICE_CONFIGS = lpm_slice lpm_slice-1200mhz lpm_slice-n512
 
 signoff-slices: gds-slice views-slice gds-slice-n512 views-slice-n512
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@status=0; pids=; \
 	for config in $(SLICE_CONFIGS); do \
-	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml, log in $(BUILD_ROOT)/signoff/$$config.log"; \
-	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml > $(BUILD_ROOT)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	  echo "$(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml -j 4, log in $(BUILD_ROOT)/signoff/$$config.log"; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$$config.toml -j 4 > $(BUILD_ROOT)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SLICE_CONFIGS); do \

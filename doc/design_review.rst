@@ -556,3 +556,8 @@ Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-d
      - minor
      - None: both rails stay in one piece and the strap is fed from its other crossings.
      - Sign-off's ``grid`` and ``ir`` checks of ``lpm_engine-n512``.
+   * - R9-8
+     - The first ``make signoff`` of release 1.6 from a fresh clone (commit 7be2eed) ran the three slice sign-offs side by side with their default cores beside the tops' builds; at about 15 GB each early on they ran out of memory, and the half-depth slice's run was killed (``Out of memory: Killed process``), so the build stopped with no verdict for it.
+     - serious
+     - ``signoff-slices`` gives each slice run four cores (about 7 GB each), as ``release-runs`` does, and the release build starts again from a fresh clone of the fixed commit.
+     - The second fresh-clone ``make signoff`` of release 1.6 (runs/release-8.rst).

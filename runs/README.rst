@@ -803,5 +803,6 @@ From release 1.5 runs are scheduled as follows, and none is stopped by hand.
 - A top run reads the slice's report in ``build/signoff/``, so a slice run beside a top run writes to a folder of its own (``--out``).
 - Runs with ``--record`` write ``runs/signoff.csv`` as they end, so two of them start at least five minutes apart.
 - The record runs: the base top, the slice's two runs into their own folders beside it (five minutes apart, after its first 15 minutes), then the revision at 1.125 GHz and at the grade, each alone.
-- ``make signoff`` from a fresh clone runs alone. It runs the slice's two sign-offs beside the top's build, which needs about 5 GB, and then the three tops one at a time.
-- ``make release-runs`` runs after it, alone: the slice's two release runs together with four cores each, then the three tops one at a time.
+- ``make signoff`` from a fresh clone runs alone. From release 1.6 it runs the three slice sign-offs (both of the base slice's parts and the half-depth slice) beside the two tops' builds, which need about 5 GB, and then the four tops one at a time.
+- ``make release-runs`` runs after it, alone: the three slices' release runs together with four cores each (about 21 GB), then the four tops one at a time.
+- In release 1.6's work the half-depth slice's record run ran alone with four cores, and the half-depth top's after it, alone.
