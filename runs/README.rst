@@ -789,6 +789,36 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - 351.000 x 334.800 um, 117,515 um2
      - lpm_engine_n512-band-1.rst
+   * - record runs of the half-depth part (7be2eed), whole runs with ``--record``
+     - half-depth slice, top
+     - sign-off
+     - +37.9; +67.1
+     - 0
+     - +8.8; +10.4
+     - none short of tracks
+     - 0
+     - 9,925.5 and 117,514.8 um2 (power 11.92; 118.91 mW)
+     - release-8.rst
+   * - ``make signoff`` from a fresh clone of 7be2eed
+     - all seven
+     - stopped at the slice sign-offs: the half-depth slice's run killed for memory
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-8.rst
+   * - ``make signoff`` from a fresh clone of 7f00a6f, 122 minutes
+     - all seven
+     - sign-off, project checks, views
+     - as the record runs
+     - 0
+     - as the record runs
+     - none short of tracks
+     - 0
+     - as the record runs; base layouts equal release 1.5's
+     - release-8.rst
 
 Scheduling runs by memory
 -------------------------
