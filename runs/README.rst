@@ -819,6 +819,16 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - as the record runs; base layouts equal release 1.5's
      - release-8.rst
+   * - ``signoff run --release`` on the 7f00a6f clone's build: three slices together, then the base top
+     - slices, base top
+     - sign-off
+     - as the record runs
+     - 0
+     - as the record runs
+     - -
+     - 0
+     - -
+     - release-8.rst
 
 Scheduling runs by memory
 -------------------------

@@ -4,7 +4,7 @@ Release run 8: release 1.6, the half-depth part
 Release 1.6 adds the half-depth part (``lpm_slice-n512``, ``lpm_engine-n512``) beside the base's five configurations.
 Its build was recorded at commit 7be2eed with whole sign-off runs of both new configurations (runs/signoff.csv); the base's layouts are release 1.5's (runs/base-equal-1.rst).
 This record holds the release build: one ``make signoff`` of all seven configurations from a fresh clone, which passed at commit 7f00a6f after a first attempt ran out of memory.
-The release bars (``make release-runs``) have not been run yet, so release 1.6 is not released.
+The release bars have run on four of the seven configurations so far, so release 1.6 is not released.
 
 What was run
 ------------
@@ -19,7 +19,7 @@ What was run
    Used memory, read every two minutes while the three slice runs and the tops' builds shared the machine (08:13 to 08:27), stayed between 11 and 22 GB.
    The tops then ran one at a time: base 08:29 to 08:49, revision 1 to 09:11, revision 1 at the grade to 09:36, the half-depth top to 09:57.
 4. ``make check-handoff`` on the clone: the 46 views in ``build/views`` equal the final files.
-5. CI (``.ci/run``) ran on a clone of 7f00a6f with an empty ``HOME``, beside the tail of step 3.
+5. CI (``.ci/run``) ran on a clone of 7f00a6f with an empty ``HOME``, from 10:05 to 10:19, beside the slice release runs of step 6: 24 of 24 steps passed.
 
 Verdicts
 --------
@@ -57,8 +57,23 @@ The clone's half-depth layouts equal the record build's byte for byte:
    * - ``lpm_engine_n512/7_finish.v``, ``.def``, ``.gds``
      - e66c816f91c1906013d657b09c085110, 0c47d5f65546a1aebae333ca5127180e, b39f27ce47a73d0fbce6ca532dff9852
 
+Release bars
+------------
+
+``signoff run --release`` then ran on the clone's build, by the schedule of runs/README.rst, each into its own folder under ``build/release``:
+
+6. The three slice configurations together with four cores each, from 10:06 to 10:38, beside CI (step 5) until 10:19.
+7. The base top alone, from 10:40 to 11:02.
+
+::
+
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_slice-1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_slice-n512: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not run
 -------
 
-``make release-runs`` on this build, the release bars on all seven configurations, was not started: with the three slices together and four tops one at a time it needs about two hours.
-It is the next step of the release, on this build or on a fresh clone's.
+The release bars on the other three tops (``lpm_engine-eco``, ``lpm_engine-eco-1200mhz`` and ``lpm_engine-n512``) were not run, since one at a time they need about 70 minutes more.
+They are the last step of the release, on this build, each alone.
