@@ -313,7 +313,7 @@ Engine resets
      - Keeps
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - calls in flight (never answered), queues, contexts, the MBIST sequencer and its fail flags, the core side of the register port
+     - calls in flight (never answered), queues, contexts, the MBIST sequencer and its status (MBIST_STATUS reads 0), the core side of the register port
      - table contents, packet bus, TAP
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
@@ -409,10 +409,12 @@ A rising start runs March C- on all 48 SRAMs at once, on ``core_clk``: up (write
 Addresses run over 0 to 255 for every bank; the descriptor banks take part only while address bits 7:6 are 0.
 A run lasts about 2,600 ``core_clk`` cycles and leaves every word at 0.
 Fail flag ``6s + b`` belongs to slice s and bank b, where b is 0 to 3 for the node banks, 4 for the result bank and 5 for the descriptor bank.
-A flag is set by any read that differs from the expected word and holds until the next start or core reset.
+A flag is set by any read that differs from the expected word. The flags are shown while done is high and read 0 otherwise.
 A slice that has not reported the end of its comparisons 255 cycles after the last command gets all six of its flags set, so that a broken slice cannot hold lookups and register accesses for ever.
-The fail flags are captured into the TAP without a synchronizer, since they are stable once done is seen; status read in the same Capture-DR as a core reset is undefined.
 Done rises at the end of a run and holds until the next start or core reset; busy is high during a run.
+Every capture of MBIST_STATUS shows busy, done and the flags as the sequencer held them at one moment.
+A change of the sequencer's status is seen by every Capture-DR from the third rising ``tck`` edge after it, or from the fourth when the first edge comes too soon after the change to sample it.
+A core reset lowers busy and done at the 3rd or 4th rising ``core_clk`` edge after ``core_rst_n`` falls, and MBIST_STATUS follows as above, so a capture in between shows the status from before the reset.
 Lookups and register-port accesses wait while a run is busy.
 Start is held low while the TAP is in Test-Logic-Reset, and a new run needs start to fall and rise again.
 

@@ -136,10 +136,10 @@ slice are not touched. Applied with patch -p1 to a copy of the sources.
    );
  
    // TAP AND MBIST
-@@ -264,7 +266,8 @@
+@@ -263,7 +265,8 @@
+     .tdo         (tdo),
      .mbist_start (mbist_start),
-     .mbist_done  (mbist_done),
-     .mbist_busy  (mbist_busy),
+     .mbist_run   (mbist_run),
 -    .mbist_fail  (mbist_fail)
 +    .mbist_fail  (mbist_fail),
 +    .idcode      (idcode)
@@ -148,10 +148,9 @@ slice are not touched. Applied with patch -p1 to a copy of the sources.
    lpm_mbist_seq u_mbist_seq (
 --- a/rtl/top/lpm_tap.sv
 +++ b/rtl/top/lpm_tap.sv
-@@ -9,7 +9,9 @@
+@@ -9,6 +9,8 @@
    output logic        mbist_start,
-   input  logic        mbist_done,
-   input  logic        mbist_busy,
+   input  logic [1:0]  mbist_run,     // Gray-coded run state of the sequencer
 -  input  logic [47:0] mbist_fail
 +  input  logic [47:0] mbist_fail,
 +

@@ -84,8 +84,8 @@ reason = "register-port request level into core_clk, acknowledge and busy back i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start", "u_mbist_seq.busy", "u_mbist_seq.done"]
-reason = "MBIST start from the TAP into core_clk, done and busy back into tck, each through lpm_sync"
+from = ["u_tap.start", "u_mbist_seq.run"]
+reason = "MBIST start from the TAP into core_clk, and the sequencer's two-bit run state back into tck, each bit through lpm_sync. The run state is Gray coded, so every change moves one bit, and a core reset from done lowers its two bits at least four cycles apart"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,7 +102,7 @@ reason = "read data is held from before core_ack rises until the next access, an
 scheme = "qualified"
 from = ["u_mbist_seq.fail"]
 to = ["u_tap.dr_shift"]
-reason = "fail flags are cleared at the start of a run and set only before done rises, and the status register masks them with the synchronized done"
+reason = "the sequencer loads the fail flags only on the edge that enters done and keeps them through every later start and core reset. The status register shows them only while the synchronized run state is done, which the TAP sees two tck edges after the load"
 
 [[crossing]]
 scheme = "other"

@@ -245,7 +245,7 @@ module lpm_engine_n512 (
 
   // TAP AND MBIST
   logic        mbist_start;
-  logic        mbist_done;
+  logic [1:0]  mbist_run;
   logic [47:0] mbist_fail;
   logic        bist_run;
   logic        bist_clear;
@@ -266,8 +266,7 @@ module lpm_engine_n512 (
     .trst_n      (trst_n),
     .tdo         (tdo),
     .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
+    .mbist_run   (mbist_run),
     .mbist_fail  (mbist_fail),
     .idcode      (idcode)
   );
@@ -286,7 +285,7 @@ module lpm_engine_n512 (
     .bist_last  (bist_last),
     .bist_fail  (bist_fail),
     .bist_done  (bist_done),
-    .done       (mbist_done),
+    .run_code   (mbist_run),
     .busy       (mbist_busy),
     .fail       (mbist_fail)
   );

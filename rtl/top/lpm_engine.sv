@@ -243,7 +243,7 @@ module lpm_engine (
 
   // TAP AND MBIST
   logic        mbist_start;
-  logic        mbist_done;
+  logic [1:0]  mbist_run;
   logic [47:0] mbist_fail;
   logic        bist_run;
   logic        bist_clear;
@@ -262,8 +262,7 @@ module lpm_engine (
     .trst_n      (trst_n),
     .tdo         (tdo),
     .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
+    .mbist_run   (mbist_run),
     .mbist_fail  (mbist_fail)
   );
 
@@ -281,7 +280,7 @@ module lpm_engine (
     .bist_last  (bist_last),
     .bist_fail  (bist_fail),
     .bist_done  (bist_done),
-    .done       (mbist_done),
+    .run_code   (mbist_run),
     .busy       (mbist_busy),
     .fail       (mbist_fail)
   );

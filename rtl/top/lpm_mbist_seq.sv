@@ -15,7 +15,7 @@ module lpm_mbist_seq (
   input  logic [47:0] bist_fail,
   input  logic [7:0]  bist_done,
 
-  output logic        done,
+  output logic [1:0]  run_code,     // run state for the TAP, one bit per change
   output logic        busy,
   output logic [47:0] fail
 );
@@ -31,6 +31,15 @@ module lpm_mbist_seq (
 
   localparam int SETTLE_CYCLES = 4;
   localparam int DONE_TIMEOUT  = 255;
+
+  // Run state as the TAP sees it. Every change moves one bit: a start goes
+  // from IDLE or DONE to BUSY, the end of a run from BUSY to DONE, and a core
+  // reset from BUSY to IDLE, or from DONE through CLEARED to IDLE.
+  localparam logic [1:0] RUN_IDLE    = 2'b00;
+  localparam logic [1:0] RUN_BUSY    = 2'b01;
+  localparam logic [1:0] RUN_DONE    = 2'b11;
+  localparam logic [1:0] RUN_CLEARED = 2'b10;
+  localparam int         CLEAR_DWELL = 4;
 
   seq_state_t state;
   logic       start_sync;
@@ -50,6 +59,9 @@ module lpm_mbist_seq (
   logic [47:0] missing;
   logic       sequence_enable;
   logic       sequence_clk;
+  logic [1:0] run;
+  logic [CLEAR_DWELL-1:0] low_age;
+  logic       dwell_over;
 
   // START FROM THE TAP
   lpm_sync #(
@@ -61,12 +73,14 @@ module lpm_mbist_seq (
   );
 
   // The edge detector leaves reset as if start were already high, so a start
-  // still set in the TAP across a core reset cannot run the test again.
+  // still set in the TAP across a core reset cannot run the test again. It
+  // holds while the run state is CLEARED, so a start that rises then is taken
+  // in IDLE.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       start_seen <= 1'b1;
     end
-    else begin
+    else if (run != RUN_CLEARED) begin
       start_seen <= start_sync;
     end
   end
@@ -94,7 +108,7 @@ module lpm_mbist_seq (
   // SEQUENCER
   // Nothing changes in IDLE until a start, so the sequencer's clock runs only
   // in reset, on the start and through the test.
-  assign sequence_enable = ~core_rst_n | start_rise | (state != IDLE);
+  assign sequence_enable = ~core_rst_n | start_rise | (state != IDLE) | (run == RUN_CLEARED);
 
   lpm_clock_gate u_sequence_gate (
     .clk     (core_clk),
@@ -118,9 +132,6 @@ module lpm_mbist_seq (
       bist_addr   <= 8'd0;
       bist_data   <= 1'b0;
       bist_last   <= 1'b0;
-      done        <= 1'b0;
-      busy        <= 1'b0;
-      fail        <= '0;
     end
     else begin
       bist_clear <= 1'b0;
@@ -130,11 +141,8 @@ module lpm_mbist_seq (
 
       unique case (state)
         IDLE: begin
-          if (start_rise) begin
+          if (start_rise && run != RUN_CLEARED) begin
             state      <= CLEAR;
-            done       <= 1'b0;
-            busy       <= 1'b1;
-            fail       <= '0;
             bist_run   <= 1'b1;
             bist_clear <= 1'b1;
           end
@@ -200,9 +208,6 @@ module lpm_mbist_seq (
 
         FINISH: begin
           state    <= IDLE;
-          fail     <= bist_fail | missing;
-          done     <= 1'b1;
-          busy     <= 1'b0;
           bist_run <= 1'b0;
         end
 
@@ -212,5 +217,45 @@ module lpm_mbist_seq (
       endcase
     end
   end
+
+  // RUN STATE AND FAIL FLAGS
+  // A core reset first lowers bit 0 (BUSY to IDLE, DONE to CLEARED), and bit 1
+  // falls only after bit 0 has been low for CLEAR_DWELL cycles, so the two
+  // bits never change within a few cycles of each other. The same rule also
+  // sets a known state from power-up within the minimum reset. CLEARED goes
+  // on to IDLE the same way after a reset too short to finish it.
+  always_ff @(posedge sequence_clk) begin
+    low_age <= {low_age[CLEAR_DWELL-2:0], ~run[0]};
+  end
+
+  assign dwell_over = &low_age;
+
+  always_ff @(posedge sequence_clk) begin
+    if (!core_rst_n) begin
+      run[0] <= 1'b0;
+      run[1] <= run[1] & ~dwell_over;
+    end
+    else if (run == RUN_CLEARED) begin
+      run[1] <= ~dwell_over;
+    end
+    else if (state == IDLE && start_rise) begin
+      run <= RUN_BUSY;
+    end
+    else if (state == FINISH) begin
+      run <= RUN_DONE;
+    end
+  end
+
+  // The flags change only on the edge that enters DONE, and the TAP shows
+  // them only while it sees DONE. Neither a start nor a reset clears them,
+  // because the TAP may still see DONE for a few tck edges after either.
+  always_ff @(posedge sequence_clk) begin
+    if (core_rst_n && state == FINISH) begin
+      fail <= bist_fail | missing;
+    end
+  end
+
+  assign run_code = run;
+  assign busy     = (run == RUN_BUSY);
 
 endmodule

@@ -7,8 +7,7 @@ module lpm_tap (
   output logic        tdo,
 
   output logic        mbist_start,
-  input  logic        mbist_done,
-  input  logic        mbist_busy,
+  input  logic [1:0]  mbist_run,     // Gray-coded run state of the sequencer
   input  logic [47:0] mbist_fail
 );
 
@@ -42,6 +41,7 @@ module lpm_tap (
   logic [3:0]  ir_shift;
   logic [49:0] dr_shift;
   logic        start;
+  logic [1:0]  run_sync;
   logic        done_sync;
   logic        busy_sync;
   logic [49:0] status;
@@ -101,18 +101,24 @@ module lpm_tap (
   end
 
   // STATUS FROM THE CORE CLOCK
-  // Done and busy are synchronized here. The fail flags are taken as they
-  // are, since the sequencer holds them still from the rise of done until
-  // the next start, and they are masked until done is seen.
+  // The run state comes as a code in which every change moves one bit, so
+  // each bit has its own synchronizer and every value seen here is a state
+  // the sequencer held: 00 idle, 01 busy, 11 done, 10 idle after a core reset
+  // from done. The fail flags are taken as they are: the sequencer changes
+  // them only on the edge that enters done, which reaches this side two tck
+  // edges later, and keeps them through every later start and reset, so they
+  // are still while done is seen and are masked otherwise.
   lpm_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk (tck),
-    .d   ({mbist_busy, mbist_done}),
-    .q   ({busy_sync, done_sync})
+    .d   (mbist_run),
+    .q   (run_sync)
   );
 
-  assign status = {busy_sync, done_sync, mbist_fail & {48{done_sync}}};
+  assign busy_sync = (run_sync == 2'b01);
+  assign done_sync = (run_sync == 2'b11);
+  assign status    = {busy_sync, done_sync, mbist_fail & {48{done_sync}}};
 
   // DATA REGISTERS
   always_ff @(posedge tck) begin
