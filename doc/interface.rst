@@ -73,6 +73,12 @@ The two ports share contexts and queues in each slice, so a response port that i
 
 The engine accepts two requests a cycle, one on each port, as long as the responses are taken.
 With the load spread evenly over the slices, ``reqN_ready`` stays high at that rate.
+It stays high at that rate also when every call goes through an outer map whose slot names the slice two on from its home (Fujara-LPM specification, section Ceiling window of the top).
+Because the top forwards at most one redirected call a cycle into each row of slices (0 to 3 and 4 to 7), redirected calls whose targets all lie in one row pass at one a cycle at most.
+
+No bound is given for the time from a call's acceptance to its response, even with its response port ready.
+The wait depends on the other calls in flight, because a slice gives its free contexts to redirected calls before requests and all eight slices answer through each response port.
+The Fujara-LPM specification bounds it only for its power virus, in which every call is a plain lookup homed on one slice (section Power virus).
 
 Tables
 ------
@@ -234,10 +240,11 @@ Register port
 
 The port uses a four-phase handshake on ``cfg_clk``.
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` rises.
-It then lowers ``cfg_req``, and the engine lowers ``cfg_ack``.
+It then lowers ``cfg_req``, and the engine lowers ``cfg_ack`` at the next ``cfg_clk`` edge.
 A new request may start once ``cfg_ack`` is low.
 A table access raises ``cfg_ack`` at the 6th to 10th ``cfg_clk`` edge after the edge that raised ``cfg_req``, because the request and the acknowledge each cross between clocks by synchronizers.
-An access with address bit 15 set, other than a DRAIN write, is answered on the ``cfg_clk`` side at the 4th edge.
+An access with address bit 15 set, other than a DRAIN write, raises ``cfg_ack`` at the 4th or 5th edge.
+Like a table access, it is done on the ``core_clk`` side and waits while the core side is in reset or MBIST is busy.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +253,10 @@ An access with address bit 15 set, other than a DRAIN write, is answered on the 
      - Target
    * - bit 15 = 0, bit 14 = 0
      - table word ``addr[10:0]`` of slice ``addr[13:11]``
-   * - bit 15 = 0, bit 14 = 1
+   * - bit 15 = 0, bit 14 = 1, bits 13:11 ignored
      - broadcast: a write goes to the same word of all eight slices; a read returns slice 0's word
    * - ``0x8000``
-     - DRAIN: a write is acknowledged once every call accepted before it has been answered; reads return 0
+     - DRAIN: a write is acknowledged once every call accepted before ``cfg_req`` rose has had its response transferred; reads return 0
    * - other addresses with bit 15 = 1
      - writes are ignored, reads return 0
 
@@ -300,6 +307,8 @@ Ordering at one word
      - every accepted call is still answered once, after MBIST ends; the tables then hold the test's last pattern, so value and hit are undefined
    * - a register-port access during MBIST
      - waits until MBIST ends, then is done
+   * - a register-port access that meets a rising MBIST start
+     - order free: the access is done either before the run, which then clears a written word, or after it
 
 Engine resets
 -------------
@@ -329,7 +338,7 @@ All three resets are active low and asynchronous at the pins.
 ``trst_n`` acts at once.
 Any mix of the three may be applied together, each at least as long as its minimum.
 
-While the core side is in reset, ``reqN_ready`` and ``rspN_valid`` are low. ``reqN_ready`` rises no later than 8 ``core_clk`` cycles after ``core_rst_n`` rises, and a request presented from the first cycle after the reset ends is accepted when it does.
+``reqN_ready`` and ``rspN_valid`` are low from the 3rd or 4th rising ``core_clk`` edge after ``core_rst_n`` falls until the core side leaves reset. ``reqN_ready`` rises no later than 8 ``core_clk`` cycles after ``core_rst_n`` rises, and a request presented from the first cycle after the reset ends is accepted when it does.
 Requests accepted before a core reset get no response.
 The packet-bus stages have no reset and keep moving beats through a core reset.
 
@@ -360,6 +369,7 @@ Packet bus
      - out
 
 Each beat appears at ``pkt_out`` exactly two ``core_clk`` cycles after it is presented at ``pkt_in``, including during and after a core reset.
+``pkt_out_data`` is the ``pkt_in_data`` of two cycles earlier in every cycle, also while valid is low.
 The bus has no handshake and no reset; until two cycles after power-up with the clock running, its outputs are unknown.
 
 TAP and MBIST
@@ -403,11 +413,14 @@ The instruction register has 4 bits and captures ``0001``.
      - 1 bit, captures 0
 
 Data registers shift least significant bit first.
+The manufacturer field (bits 11:1) is 0 in the IDCODE of both revisions and of the half-depth part.
+It is a placeholder, which the maker's JEP106 code must replace before tape-out.
 MBIST_CTRL takes its new value in Update-DR.
 
 A rising start runs March C- on all 48 SRAMs at once, on ``core_clk``: up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0).
 Addresses run over 0 to 255 for every bank; the descriptor banks take part only while address bits 7:6 are 0.
-A run lasts about 2,600 ``core_clk`` cycles and leaves every word at 0.
+Done rises 2,576 ``core_clk`` cycles after the first ``core_clk`` edge that samples start high, and at most 2,824 cycles after it when a slice does not report the end of its comparisons.
+A run leaves every word at 0.
 Fail flag ``6s + b`` belongs to slice s and bank b, where b is 0 to 3 for the node banks, 4 for the result bank and 5 for the descriptor bank.
 A flag is set by any read that differs from the expected word. The flags are shown while done is high and read 0 otherwise.
 A slice that has not reported the end of its comparisons 255 cycles after the last command gets all six of its flags set, so that a broken slice cannot hold lookups and register accesses for ever.
@@ -415,8 +428,10 @@ Done rises at the end of a run and holds until the next start or core reset; bus
 Every capture of MBIST_STATUS shows busy, done and the flags as the sequencer held them at one moment.
 A change of the sequencer's status is seen by every Capture-DR from the third rising ``tck`` edge after it, or from the fourth when the first edge comes too soon after the change to sample it.
 A core reset lowers busy and done at the 3rd or 4th rising ``core_clk`` edge after ``core_rst_n`` falls, and MBIST_STATUS follows as above, so a capture in between shows the status from before the reset.
-Lookups and register-port accesses wait while a run is busy.
+Requests are still accepted while a run is busy, as long as the queues have room, and are walked after it ends.
+Register-port accesses wait until it ends.
 Start is held low while the TAP is in Test-Logic-Reset, and a new run needs start to fall and rise again.
+A run goes on to its end whatever start does meanwhile, and a rise of start during a run does not start another.
 
 Scan
 ----

@@ -8,7 +8,7 @@ slice are not touched. Applied with patch -p1 to a copy of the sources.
 @@ -250,6 +250,8 @@
       - broadcast: a write goes to the same word of all eight slices; a read returns slice 0's word
     * - ``0x8000``
-      - DRAIN: a write is acknowledged once every call accepted before it has been answered; reads return 0
+      - DRAIN: a write is acknowledged once every call accepted before ``cfg_req`` rose has had its response transferred; reads return 0
 +   * - ``0x8001``
 +     - revision: reads return the IDCODE in bits 31:0 and 0 in bits 63:32; writes are ignored
     * - other addresses with bit 15 = 1
