@@ -5,6 +5,8 @@
 # tests/bench_release15.txt holds those lines, written by
 # scripts/bench_compare.py --write from release 1.5's bench runs.
 BENCH_REFERENCE ?= tests/bench_release15.txt
+# Runs added to the bench since, which the comparison lists and leaves out.
+BENCH_NEW_RUNS = test=mbist_reset_status,sram_stuck=7
 COMPARE_CONFIGS ?= lpm_slice lpm_engine lpm_engine-eco
 COMPARE_DIR = $(BUILD_ROOT)/signoff
 
@@ -14,7 +16,7 @@ bench-compare: $(SRAM_LIBS) $(ECO_SOURCE)/patches.txt
 	  signoff run $(SIGNOFF_DIR)/$$config.toml --only lock,design,bench --out $(COMPARE_DIR)/$$config.compare \
 	    > $(COMPARE_DIR)/$$config.compare.log 2>&1 || { tail -3 $(COMPARE_DIR)/$$config.compare.log; status=1; }; \
 	done; \
-	python3 -B scripts/bench_compare.py $(BENCH_REFERENCE) \
+	python3 -B scripts/bench_compare.py $(BENCH_REFERENCE) $(BENCH_NEW_RUNS:%=--new %) \
 	  $(foreach config,$(COMPARE_CONFIGS),--bench $(config) $(COMPARE_DIR)/$(config).compare/bench) || status=1; \
 	exit $$status
 
@@ -33,7 +35,7 @@ bench-compare-case:
 COMPARE_SUFFIX ?= .bench
 
 bench-compare-logs:
-	@python3 -B scripts/bench_compare.py $(BENCH_REFERENCE) \
+	@python3 -B scripts/bench_compare.py $(BENCH_REFERENCE) $(BENCH_NEW_RUNS:%=--new %) \
 	  $(foreach config,$(COMPARE_CONFIGS),--bench $(config) $(COMPARE_DIR)/$(config)$(COMPARE_SUFFIX)/bench)
 
 .PHONY: bench-compare bench-compare-case bench-compare-logs

@@ -17,10 +17,10 @@ ENGINE_SPEF ?= $(BUILD_ROOT)/lpm_engine/7_finish.spef
 SLICE_CHAIN_REPORT ?= $(BUILD_ROOT)/lpm_slice/reports/scan_chains.txt
 ENGINE_CHAIN_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/lpm_engine/reports/scan_chains.txt) $(BUILD_ROOT)/lpm_engine/logs/place.log)
 
-.PHONY: checks checks-eco check-sims check-scan-slice check-scan-engine check-reset-x check-mbist-netlist
+.PHONY: checks checks-eco check-sims check-scan-slice check-scan-engine check-reset-x check-status-crossing check-mbist-netlist
 .PHONY: check-flat-timing check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
 
-checks: check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
+checks: check-scan-slice check-scan-engine check-reset-x check-status-crossing check-mbist-netlist check-flat-timing \
   check-clock-engine check-slvt check-utilization check-channels check-ir-hotspots check-spares
 
 # The revision ECO's netlist takes every check that its change can move.
@@ -59,6 +59,22 @@ check-scan-slice: $(CELL_MODELS)
 check-scan-engine: $(CELL_MODELS)
 	@scripts/sim_scan_shift.sh $(CHECK_DIR)/scan_engine "$(ENGINE_NETLIST) $(SLICE_NETLIST)" \
 	  "$(ENGINE_CHAIN_REPORT) $(SLICE_CHAIN_REPORT)" $(SCAN_CHAINS_ENGINE)
+
+# MBIST STATUS CROSSING
+# The bench's crossing run delays one bit of the MBIST run state inside the
+# TAP, which sign-off's bench may not reach, so it runs here on the RTL of
+# the part's top.
+STATUS_DEFINES ?=
+STATUS_RUN = --define LPM_STATUS_PROBE=1 $(STATUS_DEFINES) +test=mbist_status_cross +sram_stuck=7
+
+check-status-crossing: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/status_crossing
+	@printf '%s\n' "-f $(CELL_MODELS)" $(SRAM_MODELS) $(RESET_RTL) $(sort $(wildcard model/*.sv)) \
+	  $(sort $(wildcard tb/*.sv)) > $(CHECK_DIR)/status_crossing/rtl.f
+	@echo "MBIST status crossing on $(ENGINE_BLOCK), log in $(CHECK_DIR)/status_crossing/rtl.log"
+	@scripts/sim_check.sh $(CHECK_DIR)/status_crossing/rtl.log "BENCH PASS" $(CHECK_DIR)/status_crossing/rtl.f lpm_tb \
+	  $(STATUS_RUN)
+	@grep "^mbist_status_cross:" $(CHECK_DIR)/status_crossing/rtl.log
 
 # RESET FROM AN UNKNOWN STATE
 # The engine's RTL, then the final netlists of both levels, each from

@@ -29,6 +29,7 @@ N512_CHECK_VARIABLES = $(call n512_input,CHECK_DIR,$(N512_CHECK_DIR)) \
   $(call n512_input,SRAM_MODELS,$(N512_SRAMS:%=sim/%.v)) \
   $(call n512_input,CHECK_SRAM_LIBS,$(call block_sram_libs,lpm_slice_n512)) \
   $(call n512_input,RESET_RTL,$(N512_ENGINE_RTL)) \
+  $(call n512_input,STATUS_DEFINES,--define LPM_N512=1) \
   $(call n512_input,MBIST_FAULTS,$(N512_MBIST_FAULTS)) \
   $(call n512_input,CHECK_PERIODS,$(call part_periods,lpm_engine_n512)) \
   $(call n512_input,UTILIZATION_DEF,$(N512_SLICE_BUILD)/4_place.def) \
@@ -41,7 +42,7 @@ N512_CHECK_VARIABLES = $(call n512_input,CHECK_DIR,$(N512_CHECK_DIR)) \
   $(call n512_input,SLICE_SPARE_DB,$(N512_SLICE_BUILD)/7_finish.odb) \
   $(call n512_input,ENGINE_SPARE_DB,$(N512_ENGINE_BUILD)/7_finish.odb)
 
-N512_CHECKS = check-scan-slice check-scan-engine check-reset-x check-mbist-netlist check-flat-timing \
+N512_CHECKS = check-scan-slice check-scan-engine check-reset-x check-status-crossing check-mbist-netlist check-flat-timing \
   check-clock-engine check-slvt check-utilization check-floorplan-placed check-channels check-ir-hotspots \
   check-spares check-level-power-n512
 

@@ -83,6 +83,7 @@
       "+test=tap",
       "+test=mbist_fault +sram_stuck=7",
       "+test=mbist_fault +sram_stuck=2",
+      "+test=mbist_reset_status +sram_stuck=7",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets"

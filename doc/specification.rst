@@ -983,6 +983,9 @@ The ASAP7 scan flop has only an inverted output, so each chain inverts at every 
 
 MBIST runs March C- on all 48 SRAMs in parallel, started through the TAP.
 The 64-word descriptor collars act and compare only while address bits 7:6 are 0, so that the common address count of 0 to 255 does not alias.
+The sequencer's busy and done reach the TAP as a two-bit run state in which every change moves one bit (idle 00, busy 01, done 11, and 10 on the way from done to idle in a core reset), each bit through ``lpm_sync``.
+A core reset lowers bit 0 first and bit 1 five cycles later, which a reset of the minimum length covers with the synchronizer stages, and which also sets a known state from power-up.
+The fail flags change only on the edge that enters done and are kept through every later start and reset, so they are still whenever the TAP sees done, and the TAP masks them otherwise.
 
 Half-depth part
 ---------------

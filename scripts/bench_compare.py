@@ -84,6 +84,8 @@ def main():
                         help="one run's log against the reference's run of that name")
     parser.add_argument("--write", action="store_true", help="write the reference from the --bench folders instead")
     parser.add_argument("--source", default="a release", help="what the reference was taken from, for its header")
+    parser.add_argument("--new", action="append", default=[], metavar="RUN",
+                        help="a run added since the reference, listed and not compared; any other run without a reference fails")
     args = parser.parse_args()
 
     if not args.bench and not args.run:
@@ -97,6 +99,7 @@ def main():
 
     reference = read_reference(args.reference)
     pairs = []
+    new_runs = []
     for config, folder in args.bench:
         if config not in reference:
             fail(f"the reference has no configuration {config}")
@@ -105,7 +108,10 @@ def main():
             if run not in logs:
                 fail(f"{config}: run {run} of the reference has no log in {folder}")
             if run not in reference[config]:
-                fail(f"{config}: run {run} in {folder} has no reference")
+                if run not in args.new:
+                    fail(f"{config}: run {run} in {folder} has no reference")
+                new_runs.append((config, run))
+                continue
             pairs.append((config, run, logs[run]))
     for config, run, log in args.run:
         if run not in reference.get(config, {}):
@@ -120,6 +126,9 @@ def main():
         compared += count
         faults += run_faults
         print(f"bench compare: {config} {run}: {count} check lines, {len(run_faults)} differ")
+
+    for config, run in new_runs:
+        print(f"bench compare: {config} {run}: added since the reference, not compared")
 
     for fault in faults[:40]:
         print(fault)
