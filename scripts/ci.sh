@@ -105,6 +105,10 @@ wait $bench_engine_n512
 # The base's bench must print what release 1.5's printed.
 step bench-compare make bench-compare-logs
 
+# The MBIST status crossing with a skew inside the TAP, on both parts' RTL.
+step status-crossing make check-status-crossing
+step status-crossing-n512 make n512-check-status-crossing
+
 echo
 cat "$summary"
 failed=$(grep -c " FAIL " "$summary")
