@@ -386,6 +386,29 @@ proc resolve {item} {
   return $item
 }
 
+proc centroid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# A gate on a critical path can take its spare before the gates that feed
+# it exist, from the points it must reach.
+set reserved [dict create]
+
+proc reserve {name function points} {
+  lassign [centroid $points] x y
+  lassign [nearest_spare $function $x $y] spare distance
+  dict set ::used [$spare getName] $name
+  dict set ::reserved $name [list $spare $distance]
+  return $spare
+}
+
 proc gate {name function inputs {extra_points {}}} {
   set nets {}
   set points $extra_points
@@ -394,17 +417,13 @@ proc gate {name function inputs {extra_points {}}} {
     lappend nets $net
     lappend points [centre [driver $net]]
   }
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    lassign $point x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  if {[dict exists $::reserved $name]} {
+    lassign [dict get $::reserved $name] spare distance
+  } else {
+    lassign [centroid $points] x y
+    lassign [nearest_spare $function $x $y] spare distance
+    dict set ::used [$spare getName] $name
   }
-  set x [expr {$sum_x / [llength $points]}]
-  set y [expr {$sum_y / [llength $points]}]
-  lassign [nearest_spare $function $x $y] spare distance
-  dict set ::used [$spare getName] $name
 
   $spare setDoNotTouch 0
   set pins {}
@@ -570,6 +589,18 @@ proc qn {register} {
 set launch [base_name {u_cfg_port.launch$_DFF_P_}]
 set hold_we [base_name {u_cfg_port.hold_we$_DFF_P_}]
 
+# The gates that join the IDCODE into core_rdata end the read path, whose
+# slack the base leaves small, so they take the spares nearest their
+# registers and the read data's drivers before the address decode takes any.
+set idcode 0x14C50001
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {!(($idcode >> $bit) & 1)} { continue }
+  set flop [base_name "u_cfg_port.core_rdata\[$bit\]\$_DFF_P_"]
+  set d_point [centre [find_iterm $flop D]]
+  set nor [reserve rdata${bit}_n NOR2 [list [centre [driver [pin_net $flop D]]] $d_point]]
+  reserve rdata$bit INV [list [centre [driver_of_inst $nor]] $d_point]
+}
+
 # Zero decodes of address bits, which the base builds for DRAIN.
 proc zero_term {name bits} {
   set literals {}
@@ -594,7 +625,6 @@ gate addr_0_to_14_n NAND2 [list addr_0_to_3 addr_4_to_14]
 set revision_read [gate revision_read NOR2 [list addr_0_to_14_n addr_11_to_13]]
 
 # Each set bit of the IDCODE: D = old next state | revision_read.
-set idcode 0x14C50001
 for {set bit 0} {$bit < 32} {incr bit} {
   if {!(($idcode >> $bit) & 1)} { continue }
   set flop [base_name "u_cfg_port.core_rdata\[$bit\]\$_DFF_P_"]
