@@ -771,7 +771,7 @@ signoff:
 	exit $$status
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine.toml
 	$(MAKE) eco-engine
-	$(MAKE) check-base-release
+	$(MAKE) check-slice-release
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco.toml
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-eco-1200mhz.toml
 	$(SIGNOFF_RUN) $(SIGNOFF_DIR)/lpm_engine-n512.toml

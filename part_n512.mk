@@ -118,13 +118,14 @@ early-engine-n512: $(BUILD_ROOT)/lpm_engine_n512/1_synth.v
 	signoff run $(SIGNOFF_DIR)/lpm_engine-n512.toml --early $<
 .PHONY: early-slice-n512 early-engine-n512
 
-# BASE AGAINST RELEASE 1.5
-# The base's netlists and layouts must stay release 1.5's, byte for byte.
-BASE_DIGESTS = runs/release-1.5-base.sha256
+# SLICES AGAINST THEIR RELEASES
+# Both slices keep their layouts, byte for byte: the base's from release 1.5
+# and the half-depth part's from its first build.
+SLICE_DIGESTS = runs/slices.sha256
 
-check-base-release:
-	@python3 -B scripts/check_digests.py --build $(BUILD_ROOT) --list $(BASE_DIGESTS)
-.PHONY: check-base-release
+check-slice-release:
+	@python3 -B scripts/check_digests.py --build $(BUILD_ROOT) --list $(SLICE_DIGESTS)
+.PHONY: check-slice-release
 
 # TOP OF THE HALF-DEPTH PART
 # Bump feed points. Sign-off reads a committed copy of the ones that the
