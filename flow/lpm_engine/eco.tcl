@@ -52,6 +52,31 @@ set setup_reserve 10.0
 set needed [expr {[dict get $before setup_ps] < 0.0 || [dict get $before hold_func_ps] < $hold_reserve
   || [dict get $before hold_shift_ps] < $hold_reserve}]
 
+# REVISION MARGIN
+# Revision 1 joins its IDCODE into the next state of seven core_rdata
+# registers through a NOR2 and an inverter on spares. With their wires, and
+# the old driver's longer wire to the NOR2, that took 122 ps of bit 26's
+# setup slack on the first layout of this RTL. The base top's repair
+# therefore times those registers with 150 ps more setup uncertainty than
+# the SDC's 30 ps. The stage's first reading above is without it.
+if {$block eq "lpm_engine"} {
+  foreach bit {0 16 18 22 23 26 28} {
+    set clock_pin [get_pins "u_cfg_port.core_rdata\\\[$bit\\\]*/CLK"]
+    if {[llength $clock_pin] != 1} {
+      error "ECO: no single clock pin of core_rdata\[$bit\]"
+    }
+    set_clock_uncertainty -setup 180.0 $clock_pin
+  }
+  set margin_setup [misses]
+  set out [open $reports/eco.txt a]
+  puts $out "with the revision margin"
+  close $out
+  report_misses $reports/eco.txt $margin_setup
+  if {[dict get $margin_setup setup_ps] < 0.0} {
+    set needed 1
+  }
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Only timing is repaired here. repair_design on extracted wires buffers the
 # nets that run over the slices against crosstalk, as at global route.
