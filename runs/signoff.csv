@@ -29,19 +29,19 @@ lpm_engine,bench_virus_window_end_ns,45366.6
 lpm_engine,bench_virus_window_start_ns,43591.5
 lpm_engine,bench_workload_window_end_ns,47508.4
 lpm_engine,bench_workload_window_start_ns,45733.3
-lpm_engine,cell_area_um2,5957.68
+lpm_engine,cell_area_um2,6019.86
 lpm_engine,core_area_um2,141218
 lpm_engine,die_area_um2,142847
 lpm_engine,excepted_endpoints,1492
 lpm_engine,exceptions,15
-lpm_engine,hold_slack_ns,0.007727
+lpm_engine,hold_slack_ns,0.006962
 lpm_engine,max_delays_ns,9.8888
 lpm_engine,period_ns,0.8888
-lpm_engine,power_mw,139.31
-lpm_engine,setup_slack_ns,0.081673
-lpm_engine,synth_cells,21990
-lpm_engine,timed_endpoints,45842
-lpm_engine,wire_length_um,964009
+lpm_engine,power_mw,139.892
+lpm_engine,setup_slack_ns,0.113428
+lpm_engine,synth_cells,22100
+lpm_engine,timed_endpoints,45858
+lpm_engine,wire_length_um,956474
 lpm_engine-eco,bench_ceiling_lookups_per_kcycle,2000
 lpm_engine-eco,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_engine-eco,bench_ceiling_port0_calls_per_cycle,1
@@ -72,19 +72,19 @@ lpm_engine-eco,bench_virus_window_end_ns,45366.6
 lpm_engine-eco,bench_virus_window_start_ns,43591.5
 lpm_engine-eco,bench_workload_window_end_ns,47508.4
 lpm_engine-eco,bench_workload_window_start_ns,45733.3
-lpm_engine-eco,cell_area_um2,5957.68
+lpm_engine-eco,cell_area_um2,6019.86
 lpm_engine-eco,core_area_um2,141218
 lpm_engine-eco,die_area_um2,142847
 lpm_engine-eco,excepted_endpoints,1520
 lpm_engine-eco,exceptions,15
-lpm_engine-eco,hold_slack_ns,0.007727
+lpm_engine-eco,hold_slack_ns,0.006962
 lpm_engine-eco,max_delays_ns,9.8888
 lpm_engine-eco,period_ns,0.8888
-lpm_engine-eco,power_mw,139.311
-lpm_engine-eco,setup_slack_ns,0.081969
-lpm_engine-eco,synth_cells,22047
-lpm_engine-eco,timed_endpoints,45842
-lpm_engine-eco,wire_length_um,964672
+lpm_engine-eco,power_mw,139.892
+lpm_engine-eco,setup_slack_ns,0.113481
+lpm_engine-eco,synth_cells,22010
+lpm_engine-eco,timed_endpoints,45858
+lpm_engine-eco,wire_length_um,957057
 lpm_engine-eco-1200mhz,bench_ceiling_lookups_per_kcycle,2000
 lpm_engine-eco-1200mhz,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_engine-eco-1200mhz,bench_ceiling_port0_calls_per_cycle,1
@@ -115,19 +115,19 @@ lpm_engine-eco-1200mhz,bench_virus_window_end_ns,45226.6
 lpm_engine-eco-1200mhz,bench_virus_window_start_ns,43559.4
 lpm_engine-eco-1200mhz,bench_workload_window_end_ns,47238.2
 lpm_engine-eco-1200mhz,bench_workload_window_start_ns,45571
-lpm_engine-eco-1200mhz,cell_area_um2,5957.68
+lpm_engine-eco-1200mhz,cell_area_um2,6019.86
 lpm_engine-eco-1200mhz,core_area_um2,141218
 lpm_engine-eco-1200mhz,die_area_um2,142847
 lpm_engine-eco-1200mhz,excepted_endpoints,1520
 lpm_engine-eco-1200mhz,exceptions,15
-lpm_engine-eco-1200mhz,hold_slack_ns,0.007727
+lpm_engine-eco-1200mhz,hold_slack_ns,0.006962
 lpm_engine-eco-1200mhz,max_delays_ns,9.8333
 lpm_engine-eco-1200mhz,period_ns,0.8333
-lpm_engine-eco-1200mhz,power_mw,148.789
-lpm_engine-eco-1200mhz,setup_slack_ns,0.026469
-lpm_engine-eco-1200mhz,synth_cells,22047
-lpm_engine-eco-1200mhz,timed_endpoints,45842
-lpm_engine-eco-1200mhz,wire_length_um,964672
+lpm_engine-eco-1200mhz,power_mw,149.39
+lpm_engine-eco-1200mhz,setup_slack_ns,0.057981
+lpm_engine-eco-1200mhz,synth_cells,22010
+lpm_engine-eco-1200mhz,timed_endpoints,45858
+lpm_engine-eco-1200mhz,wire_length_um,957057
 lpm_engine-n512,bench_ceiling_lookups_per_kcycle,2000
 lpm_engine-n512,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_engine-n512,bench_ceiling_port0_calls_per_cycle,1
@@ -158,19 +158,19 @@ lpm_engine-n512,bench_virus_window_end_ns,28983
 lpm_engine-n512,bench_virus_window_start_ns,27207.9
 lpm_engine-n512,bench_workload_window_end_ns,31124.8
 lpm_engine-n512,bench_workload_window_start_ns,29349.7
-lpm_engine-n512,cell_area_um2,5996.97
+lpm_engine-n512,cell_area_um2,6108.1
 lpm_engine-n512,core_area_um2,116038
 lpm_engine-n512,die_area_um2,117515
 lpm_engine-n512,excepted_endpoints,1520
 lpm_engine-n512,exceptions,15
-lpm_engine-n512,hold_slack_ns,0.01043
+lpm_engine-n512,hold_slack_ns,0.005898
 lpm_engine-n512,max_delays_ns,9.8888
 lpm_engine-n512,period_ns,0.8888
-lpm_engine-n512,power_mw,118.911
-lpm_engine-n512,setup_slack_ns,0.067093
-lpm_engine-n512,synth_cells,21974
-lpm_engine-n512,timed_endpoints,45842
-lpm_engine-n512,wire_length_um,889186
+lpm_engine-n512,power_mw,119.448
+lpm_engine-n512,setup_slack_ns,0.084459
+lpm_engine-n512,synth_cells,22000
+lpm_engine-n512,timed_endpoints,45858
+lpm_engine-n512,wire_length_um,891023
 lpm_slice,bench_ceiling_lookups_per_kcycle,2000
 lpm_slice,bench_ceiling_packet_toggles_per_bit_cycle,0.5
 lpm_slice,bench_ceiling_port0_calls_per_cycle,1
