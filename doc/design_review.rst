@@ -11,6 +11,7 @@ Rows R6-1 to R6-4 come from one reading of the plan of release 1.3 (the 1.2 GHz 
 Rows R7-1 to R7-8 come from one reading of the plan of release 1.4 (clock gating by register group) against the requirements and the project at release 1.3, and rows R7-9 onward from the findings of that release's work.
 Rows DR-34 to DR-39 come from one reading of the plan of release 1.5 (smaller outlines from measured area and routing demand) against the requirements and the project at release 1.4, and rows R8-1 onward from the findings of that release's work.
 Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-depth part) against the requirements and the project at release 1.5, and rows R9-1 onward from the findings of that release's work.
+Rows R10-1 onward come from two faults of the MBIST status crossing of every top, found after release 1.6's record build by working timed cases through the RTL, and from the findings of their fix (runs/mbist-status-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +501,7 @@ Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-d
      - A parameter that picks the node macro works only through a generate branch, which adds a scope to every bank's cell names in the base, so the base's netlist changes and all five base configurations must be rebuilt and signed off again, the revision ECO included.
      - serious
      - The base's files are not touched; the part has its own slice, top and wrapper files and shares the units at their base parameters.
-     - ``make check-base-release``: the base's three netlists and three layouts equal release 1.5's (runs/base-equal-1.rst), and again in the release build.
+     - The base's three netlists and three layouts equalled release 1.5's (runs/base-equal-1.rst, release 1.6's build). Since every top was laid out again for the MBIST status crossing, ``make check-slice-release`` holds the base slice to release 1.5's.
    * - DR-42
      - With the floorplan's rules the part's top is 351.0 x 335.3 um, and a narrower die draws the band's nets closer, so release 1.5's band demand is a lower bound and a band below 75.06 um could overflow.
      - serious
@@ -561,3 +562,43 @@ Rows DR-40 to DR-45 come from one reading of the plan of release 1.6 (the half-d
      - serious
      - ``signoff-slices`` gives each slice run four cores (about 7 GB each), as ``release-runs`` does, and the release build starts again from a fresh clone of the fixed commit.
      - The second fresh-clone ``make signoff`` of release 1.6 (runs/release-8.rst).
+   * - R10-1
+     - After a run with a failing bank, a core reset that starts 0.5 ns after the ``tck`` edge into Select-DR-Scan lets the capture two edges later read busy 0, done 1 and no flags: the sequencer cleared done and the flags on one edge, and the TAP took the flags directly but masked them with a done two ``tck`` flops late. The same capture within two edges of a start from done also read done with no flags.
+     - serious
+     - The flags are loaded only on the edge that enters done and kept through every later start and reset; the TAP shows them only while its synchronized run state is done. Done and busy leave through a core reset as the run state's bit 0 and then, five cycles later, bit 1.
+     - Bench run ``test=mbist_reset_status,sram_stuck=7`` in sign-off's bench of all four tops (six reset offsets); project check ``check-status-crossing`` (resets from done and starts from done). Both fail on the RTL of 67a1088.
+   * - R10-2
+     - Busy and done crossed as two bits with a synchronizer each, so with done 0.4 ns behind busy some ``tck`` phases saw busy 0 and done 0 for one edge at the end of a run, and with busy behind done busy 1 and done 1.
+     - serious
+     - Busy and done cross as a two-bit Gray-coded run state (idle 00, busy 01, done 11, and 10 between done and idle in a core reset), in which every change moves one bit.
+     - Project check ``check-status-crossing`` on both parts' RTL, also in CI: either bit 0.4 ns late, 51 runs and 18 resets with a ``tck`` edge moved across the change, every edge checked for a held state in a legal order. It fails on the RTL of 67a1088.
+   * - R10-3
+     - The half of R10-2 at a start (busy 1 and done 1) cannot be reached with the bench's 20 ns ``tck``: start reaches the sequencer about 3 ns after the Update-DR edge, so no later ``tck`` edge falls near the change.
+     - minor
+     - None beyond R10-2: a start moves one bit of the run state by construction.
+     - Not covered by a test; the crossing check moves edges across run ends and resets only.
+   * - R10-4
+     - The sequencer's fail flags have no reset, so they are unknown from power-up until the first run ends.
+     - minor
+     - None: the TAP masks them while done is low, and done is known after the minimum reset.
+     - ``check-reset-x`` on RTL and netlists, and sign-off's gate-level bench from random starts.
+   * - R10-5
+     - The crossing test forces a net inside the top, which sign-off's bench may not do, and the four tops' sign-off benches now hold twelve runs, its limit.
+     - minor
+     - The crossing test is built only with ``LPM_STATUS_PROBE`` and runs as a project check; the reset test runs in sign-off's bench.
+     - ``make checks``, ``make checks-n512`` and CI.
+   * - R10-6
+     - The new bench run has no line in release 1.5's bench reference, so the comparison with release 1.5 failed on it.
+     - minor
+     - The comparison lists runs added since the reference (``BENCH_NEW_RUNS``) and leaves them out; any other run without a reference still fails it. The release's 234 check lines of the older runs still compare equal.
+     - ``make bench-compare-logs`` in ``make signoff`` and CI.
+   * - R10-7
+     - On the first layout of the new RTL, revision 1's address decode took the register port's near NOR2 spares before the gates that join the IDCODE into ``core_rdata``, so bit 26's NOR2 went to the far island, 33 um away, the base's hold buffer drove the long wire, and sign-off read -75.5 ps of setup at 888.8 ps.
+     - serious
+     - The ECO script reserves the seven NOR2s and their inverters first, nearest their registers and the read data's drivers.
+     - ``signoff run --only slack`` of both revision configurations, then their whole runs (runs/mbist-status-1.rst).
+   * - R10-8
+     - With the reserved spares, revision 1 still met sign-off setup at the grade by only 13.0 ps, and the project's flat timing check at 833.3 ps failed by 4.5 ps on the same path: the revision's gates and wires took 122 ps of the base's 117.8 ps at bit 26.
+     - serious
+     - The base top's repair on the routed database times the seven registers with 150 ps more setup uncertainty than the SDC; a first try with 100 ps triggered no repair, since the base's slack there was above it.
+     - ``make checks-eco`` (flat timing at both periods) and the revision's record runs (runs/mbist-status-1.rst).

@@ -2,6 +2,7 @@ Static IR drop
 ==============
 
 These notes give the power and the static IR drop of both levels as the record runs of release 1.5 measured them (runs/area-trials-1.rst), with the figures of release 1.4 beside them (runs/release-6.rst).
+Every top was laid out again for the MBIST status crossing, and the section Tops laid out again gives their figures; the sections before it hold release 1.5's, whose slices the part keeps.
 Release 1.5 has smaller outlines at both levels (doc/specification.rst, section Floorplan): the slice is 88.56 x 141.75 um, and the top 389.016 x 367.2 um with narrower outer channels and strips, the grid's M7 pairs laid out by column and 56 bumps on the same 50 um rule.
 The revision ECO of the top changes 67 nets in metal and reads the same power as its base; its drop is in the last table.
 The specification's Power section derives the grids and the limits, and its Power virus subsection derives the rates that the runs reach.
@@ -192,6 +193,32 @@ Limits of these figures
 - Only one slice can be saturated through the ports at a time. The top counts all eight copies at that power, which overstates any real traffic.
 - Power comes from a zero-delay simulation, so glitch power is left out.
 - The drop is static. Dynamic drop, decoupling and the package are not analysed; clock gating makes the current step larger when many gates open in one cycle, which a dynamic analysis would have to take.
+
+Tops laid out again
+-------------------
+
+The record runs of the new top layouts (runs/mbist-status-1.rst) take the power and the windows as above, with each slice copy at its own slice run, which is unchanged.
+``make check-ir-hotspots``, ``check-parts`` and ``checks-n512`` add both levels' drops at every hot spot at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Power at the ceiling
+     - Static drop, VDD and VSS
+     - Worst hot spot at 1.25 times the power
+   * - ``lpm_engine`` and revision 1
+     - 139.89 mW, 24.76 mW of it in the top's own cells (release 1.5: 139.31 and 24.18)
+     - 4.68 and 4.29 mV (4.74 and 4.87)
+     - 7.61 mV on VDD at the clock buffers of bank 0 in ``u_slice1`` and ``u_slice2`` (7.85)
+   * - revision 1 at the grade
+     - 149.39 mW, 26.22 mW of it in the top's own cells (148.79 and 25.63)
+     - 4.99 and 4.57 mV (5.06 and 5.19)
+     - 8.11 mV on VDD in ``u_slice2`` (8.37)
+   * - ``lpm_engine_n512``
+     - 119.45 mW, 24.06 mW of it in the top's own cells (first build: 118.91 and 23.52)
+     - 3.73 and 3.81 mV (5.17 and 5.30)
+     - 7.62 mV on VSS at bank 1 of ``u_slice1`` (9.49)
 
 Half-depth part
 ---------------

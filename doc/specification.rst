@@ -516,6 +516,8 @@ On the placed designs, 90% of each region's registers lie within 6 to 27 um of o
 The node-step decoders and the table port are the exception, since their registers sit at both ends of their paths, beside the bank and beside the contexts or the pins.
 Their island serves the larger group, and 90% of their registers lie within 33 to 66 um.
 A detour of 30 um on M2 and M3 (41 ohm and 0.21 fF a micron) adds about 6 fF, the load of three gate inputs, which an ECO must fit into its path's slack.
+The planned change's seven OR functions end the register port's read path, so the base top's repair on the routed database times those seven ``core_rdata`` registers with 150 ps more setup uncertainty than the SDC, and the change takes its gates for them before the address decode takes any.
+On the layout of commit 448a8de the NOR2, the inverter and the old driver's longer wire took 122 ps at bit 26.
 
 Spares are named ``spare_<region>_<island>_<type>_<n>``, the island's tie cell ``spare_<region>_<island>_tie`` and its net ``spare_<region>_<island>_tie_net``.
 Their outputs are open, and every spare is ``dont_touch``, so that no repair step removes, resizes or uses one.
@@ -986,6 +988,7 @@ The 64-word descriptor collars act and compare only while address bits 7:6 are 0
 The sequencer's busy and done reach the TAP as a two-bit run state in which every change moves one bit (idle 00, busy 01, done 11, and 10 on the way from done to idle in a core reset), each bit through ``lpm_sync``.
 A core reset lowers bit 0 first and bit 1 five cycles later, which a reset of the minimum length covers with the synchronizer stages, and which also sets a known state from power-up.
 The fail flags change only on the edge that enters done and are kept through every later start and reset, so they are still whenever the TAP sees done, and the TAP masks them otherwise.
+The tops' RTL, with this crossing, is frozen at commit 448a8de, and every top was laid out again from it.
 
 Half-depth part
 ---------------
@@ -1028,8 +1031,8 @@ What software sees of the difference is in the interface specification, section 
 RTL
 ^^^
 
-The base's five configurations keep release 1.5's layouts, so the files that the base's synthesis reads are not touched and its three netlists synthesize byte for byte as release 1.5's (``make check-base-release`` compares them and the final layouts with the digests of release 1.5's build).
-A parameter that picked the node macro would need a generate branch in the base's files, which adds a scope to every bank's cell names and would force all five base configurations through layout and sign-off again.
+The base slice keeps release 1.5's layout, so the files that its synthesis reads are not touched and its netlist synthesizes byte for byte as release 1.5's (``make check-slice-release`` compares both parts' slice netlists and layouts with the digests of release 1.5's build and of the half-depth part's first build).
+A parameter that picked the node macro would need a generate branch in the base's files, which adds a scope to every bank's cell names and would force the base slice and every top through layout and sign-off again.
 The part therefore has its own files in rtl/n512 and shares every other unit, with the units' parameters at the base's values.
 
 - ``lpm_sram_128x64`` keeps the 256-word bank's 8-bit word address at its port, so the node-step, arbiter and table-port units drive it unchanged. Words 128 to 255 of a bank, which are node words 0x200 to 0x3FF, are not held. A write there is dropped before the collar, and a read there returns 0 without a macro access, from a flag that follows each access as the macro's read port does.
@@ -1079,14 +1082,14 @@ Bumps on the 50 um pitch form 7 columns by 7 rows, 25 VDD and 24 VSS, and the gr
 
 The packet bus's first stage sits at the mean arrival of the top's registers in both tops (within 2 ps at SS and FF, ``scripts/clock_groups.tcl``), so this top's tree is the base's.
 Its inputs still take about 40 to 50 ps of hold padding each at FF, because the 5% derates act on the whole insertion delay of about 370 ps at SS and the port budgets count from the mean arrival without common-path credit.
-The top takes 3,810 hold cells (release 1.5: 4,084, of them 1,127 on the packet bus inputs against 1,291) and 228 SLVT cells (0.6%, release 1.5: 3.6%), with both counted by cause in the run record.
+On the layout of the MBIST status crossing (runs/mbist-status-1.rst) the top takes 2,878 hold cells and 102 SLVT cells (0.3%), against 2,909 and 363 (1.0%) in the base top; the part's first layout took 3,810 and 228, with both counted by cause in its run record.
 
 IR drop
 ^^^^^^^
 
 The part keeps the base's limits: 3.4 mV (0.48%) for the slice and 13.4 mV (1.92%) for the top at the measured power, and 21 mV at any hot spot at 1.25 times the power with both levels added.
-Its record runs (commit 7be2eed) measure the slice at 11.92 mW at the virus, 5.12 mW of it in the SRAMs, with 1.79 and 2.29 mV of drop, and the top at 118.91 mW at the ceiling with 5.17 and 5.30 mV.
+Its record runs measure the slice at 11.92 mW at the virus, 5.12 mW of it in the SRAMs, with 1.79 and 2.29 mV of drop (commit 7be2eed), and the top at 119.45 mW at the ceiling with 3.73 and 3.81 mV (runs/mbist-status-1.rst).
 The slice's drop is above the base's 1.51 and 1.68 mV, since its core draws about 5% more power for each um2 and the narrower slice has 32 supply pin shapes a rail on M6 against the base's 43, and it stays within its share.
-The worst hot spot is 9.49 mV on VSS at bank 1 of ``u_slice2`` and its decoder and clock buffers (``make checks-n512``), against 7.85 mV in the base.
-With the node banks at the additive fit's 1.2 mW in place of 0.9 mW, the slice's SRAMs would draw 1.2 mW more, about 10% of its power, and its drop and the hot spots would rise by about as much, to about 10.4 mV at worst.
+The worst hot spot is 7.62 mV on VSS at bank 1 of ``u_slice1`` and its decoder and clock buffers (``make checks-n512``), against 7.61 mV in the base.
+With the node banks at the additive fit's 1.2 mW in place of 0.9 mW, the slice's SRAMs would draw 1.2 mW more, about 10% of its power, and its drop and the hot spots would rise by about as much, to about 8.4 mV at worst.
 

@@ -829,6 +829,36 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - -
      - release-8.rst
+   * - revision 1 on the first layout of the MBIST status RTL (448a8de), whole run
+     - revision 1
+     - sign-off, slack failed
+     - -75.5
+     - -75.5
+     - +7.0
+     - -
+     - 0
+     - spares far from bit 26
+     - mbist-status-1.rst
+   * - revision 1 with the IDCODE gates' spares reserved (37cd2e4), ``--only slack`` and project checks
+     - revision 1
+     - sign-off slack; flat timing failed at the grade
+     - +68.5, +13.0 at the grade, -4.5 flat at the grade
+     - -4.5
+     - +7.0
+     - -
+     - -
+     - -
+     - mbist-status-1.rst
+   * - record runs of the four tops with the revision margin (e55523b)
+     - all tops
+     - sign-off, project checks
+     - +113.4, +113.5, +58.0 at the grade, +84.5 half-depth
+     - 0
+     - +7.0, +5.9 half-depth
+     - none short of tracks
+     - 0
+     - slices unchanged
+     - mbist-status-1.rst
 
 Scheduling runs by memory
 -------------------------
