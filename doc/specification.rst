@@ -1043,7 +1043,7 @@ The part therefore has its own files in rtl/n512 and shares every other unit, wi
 The part's RTL froze with release 1.6 at these files. Its slice synthesizes to 16,404 cells, 4,794 of them flip-flops, at 888.8 ps.
 
 MBIST and SRAM power
-^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^
 
 The MBIST sequencer is the base's. Its march runs 256 words, the result banks' depth, and each collar takes part only at the addresses its macro holds, so the 128-word collar skips words 128 to 255 as the 64-word collar skips 64 to 255.
 A shorter march would leave result words 128 to 255 untested.
