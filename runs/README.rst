@@ -859,6 +859,16 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - 0
      - slices unchanged
      - mbist-status-1.rst
+   * - ``make signoff`` from a fresh clone of b69f452, 115 minutes
+     - all seven
+     - sign-off, project checks, views
+     - as the record runs
+     - 0
+     - as the record runs
+     - none short of tracks
+     - 0
+     - as the record runs; slices equal their digests
+     - mbist-status-1.rst
 
 Scheduling runs by memory
 -------------------------

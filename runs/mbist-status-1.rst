@@ -148,6 +148,14 @@ Hold cells of the base top by cause (``make hold-cells-engine`` and ``scripts/ho
 The half-depth top has 2,878 (181.3 um2) against 3,810.
 The fall of the redirect register paths' padding was not traced; the RTL change touches none of those paths.
 
+Fresh-clone build
+-----------------
+
+``make signoff`` from a fresh clone of b69f452, into an empty build folder and with an empty ``HOME``, ran without a stop in 115 minutes.
+All seven configurations gave SIGNOFF PASS, and ``make check-slice-release``, the project's checks of both parts and of revision 1, the bench comparison with release 1.5 and the views all passed.
+The four tops' sign-off figures equal those of the record runs above to the last reported digit: setup +113.4, +113.5, +58.0 (grade) and +84.5 ps, hold +7.0, +7.0, +7.0 and +5.9 ps, power 139.89, 139.89, 149.39 and 119.45 mW, and worst static drop 4.68, 4.68, 4.99 and 3.81 mV.
+The record build was lost with its machine, so the tops' files were compared by these figures only, not byte for byte; the slices' files match their digests (``make check-slice-release``).
+
 Not run
 -------
 
