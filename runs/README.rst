@@ -868,7 +868,17 @@ Each record named in the last column has the failing lines, the diagnosis and th
      - none short of tracks
      - 0
      - as the record runs; slices equal their digests
-     - mbist-status-1.rst
+     - mbist-status-1.rst, release-9.rst
+   * - ``signoff run --release`` on the b69f452 clone's build: three slices together, then the four tops one at a time
+     - all seven
+     - sign-off
+     - as the record runs
+     - 0
+     - as the record runs
+     - -
+     - 0
+     - -
+     - release-9.rst
 
 Scheduling runs by memory
 -------------------------

@@ -155,9 +155,9 @@ Fresh-clone build
 All seven configurations gave SIGNOFF PASS, and ``make check-slice-release``, the project's checks of both parts and of revision 1, the bench comparison with release 1.5 and the views all passed.
 The four tops' sign-off figures equal those of the record runs above to the last reported digit: setup +113.4, +113.5, +58.0 (grade) and +84.5 ps, hold +7.0, +7.0, +7.0 and +5.9 ps, power 139.89, 139.89, 149.39 and 119.45 mW, and worst static drop 4.68, 4.68, 4.99 and 3.81 mV.
 The record build was lost with its machine, so the tops' files were compared by these figures only, not byte for byte; the slices' files match their digests (``make check-slice-release``).
+``make release-runs`` on the same build then passed for all seven configurations with the release bars (runs/release-9.rst).
 
 Not run
 -------
 
-- The release bars (``signoff run --release``) were not run on the new tops.
 - The short-reset branches of the sequencer (a run state still at 10 when the reset ends, which needs a core reset below the 16-cycle minimum) are not covered by the bench: coverage lists lines 83, 144 and 238 of the sequencer among its few uncovered ones.
