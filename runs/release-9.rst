@@ -101,4 +101,4 @@ Not run
 -------
 
 - Memory was not sampled through the runs.
-- CI was run on 8443f69, not on b69f452 itself or on the commit of this record; the three differ only in documents.
+- CI was run on a clone of 8443f69, not of b69f452 itself; the two differ only in documents.
